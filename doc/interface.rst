@@ -1,0 +1,637 @@
+Interface of the tunnel loss analyzer
+=====================================
+
+The analyzer takes one header descriptor per packet on each of four links,
+keeps a bearer entry for every tunnel direction and a flow entry for every
+inner TCP flow, and reports loss as 64-bit events.
+This document gives what is seen at the ports of ``tla_top`` and ``tla_lane``.
+A testbench or a reference model can be written from it alone.
+Bit positions are little-endian, bit 0 being the least significant.
+
+Top-level ports
+---------------
+
+Every port of the ``clk`` domain is registered at the boundary, with the
+one exception of ``evt_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - analyzer clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain, active low, asynchronous assertion
+   * - ``desc<i>_valid``
+     - in
+     - 1
+     - descriptor of link ``i`` (0 to 3) is offered
+   * - ``desc<i>_ready``
+     - out
+     - 1
+     - link ``i`` can take a descriptor; registered
+   * - ``desc<i>_data``
+     - in
+     - 192
+     - descriptor, format below
+   * - ``evt_valid``
+     - out
+     - 1
+     - a loss event is offered; registered
+   * - ``evt_ready``
+     - in
+     - 1
+     - the host side takes the event in this cycle
+   * - ``evt_data``
+     - out
+     - 64
+     - loss event, format below; registered
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - reset of the ``pclk`` domain, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, valid in the cycle that ``apb_pready`` is high
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - APB3 completion and error
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - takes the resets straight from the pins, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21
+     - scan chains; bits 15:0 belong to the lanes (lane ``k`` on 4k to 4k+3),
+       19:16 to the top on ``clk`` and 20 to the top on ``pclk``.
+       ``scan_out`` is 0 while ``scan_en`` is 0
+
+Both stream ports follow the usual valid and ready rules.
+A transfer happens at a rising edge of ``clk`` where valid and ready are both
+high.
+Once valid is high it stays high, with the data unchanged, until the transfer.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - ``teid``
+     - 31:0
+     - tunnel endpoint identifier
+   * - ``gtp_seq``
+     - 47:32
+     - GTP-U sequence number
+   * - ``gtp_s``
+     - 48
+     - ``gtp_seq`` is present
+   * - ``dir``
+     - 49
+     - 0 for uplink, 1 for downlink
+   * - ``tcp_valid``
+     - 50
+     - the packet carries a TCP segment and the TCP fields are meaningful
+   * - ``flow_id``
+     - 70:51
+     - inner flow identifier
+   * - ``tcp_seq``
+     - 102:71
+     - TCP sequence number
+   * - ``tcp_ack``
+     - 134:103
+     - TCP acknowledgement number
+   * - ``tcp_len``
+     - 150:135
+     - TCP payload length in bytes
+   * - ``tcp_flags``
+     - 158:151
+     - TCP flags as in the header (FIN bit 0, SYN bit 1, RST bit 2,
+       PSH bit 3, ACK bit 4)
+   * - ``timestamp``
+     - 190:159
+     - capture time
+   * - reserved
+     - 191
+     - ignored
+
+Loss event
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - ``class``
+     - 2:0
+     - 1 transport gap, 2 radio hole, 3 core hole, 4 after-tap retransmit
+   * - ``dir``
+     - 3
+     - the descriptor's ``dir``
+   * - ``lane``
+     - 5:4
+     - the lane that holds the tunnel
+   * - ``teid``
+     - 37:6
+     - the descriptor's ``teid``
+   * - ``size``
+     - 53:38
+     - missing GTP-U packets (class 1) or bytes (classes 2 to 4), saturated
+       at 65,535
+   * - ``timestamp``
+     - 63:54
+     - bits 9:0 of the descriptor's ``timestamp``
+
+Steering
+--------
+
+The top mixes the TEID into a 32-bit key with three xor-shift steps, which
+together are a one-to-one map, so the key identifies the TEID.
+
+.. code-block:: text
+
+   k1  = teid ^ (teid >> 16)
+   k2  = k1 ^ ((k1 << 8) mod 2^32)
+   key = k2 ^ (k2 >> 4)
+
+``key[1:0]`` selects the lane.
+The bearer set is ``key[9:2]`` and the bearer tag is ``{dir, key[31:10]}``
+(23 bits).
+The flow set is ``flow_id[6:0] ^ flow_id[13:7]`` and the flow tag is
+``flow_id[19:7]`` (13 bits).
+Flows are looked up in the lane of the descriptor's TEID.
+A flow identifier is taken to be unique within a lane.
+
+Table entries
+-------------
+
+Each lane has a bearer table of 256 sets and a flow table of 128 sets, both
+two-way.
+A readout returns an entry exactly as stored.
+All counters saturate at their largest value.
+``age`` holds bits 23:20 of the timestamp of the last descriptor that used
+the entry.
+
+.. list-table:: Bearer entry (64 bits)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``
+     - 0
+     - the entry is in use
+   * - ``tag``
+     - 23:1
+     - ``{dir, key[31:10]}``
+   * - ``next_seq``
+     - 39:24
+     - expected GTP-U sequence number
+   * - ``seq_valid``
+     - 40
+     - a descriptor with ``gtp_s`` set has been seen
+   * - ``epoch``
+     - 42:41
+     - transport-loss epoch, incremented modulo 4 at each gap
+   * - ``age``
+     - 46:43
+     - coarse time of last use
+   * - ``gap_count``
+     - 52:47
+     - transport gaps
+   * - ``dup_count``
+     - 57:53
+     - duplicates (a sequence number one behind)
+   * - ``reorder_count``
+     - 63:58
+     - other late packets
+
+.. list-table:: Flow entry (128 bits)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``
+     - 0
+     - the entry is in use
+   * - ``tag``
+     - 13:1
+     - ``flow_id[19:7]``
+   * - ``next_seq``
+     - 45:14
+     - next expected TCP sequence number
+   * - ``hole_lo``
+     - 61:46
+     - bits 15:0 of the first missing sequence number of the open hole
+   * - ``epoch``
+     - 63:62
+     - bearer epoch seen with the flow's last forward segment
+   * - ``high_ack``
+     - 95:64
+     - highest acknowledgement number
+   * - ``hole_len``
+     - 111:96
+     - bytes still missing in the open hole, saturated at 65,535; 0 means no
+       hole is open
+   * - ``age``
+     - 115:112
+     - coarse time of last use
+   * - ``hole_count``
+     - 119:116
+     - holes opened
+   * - ``retx_count``
+     - 123:120
+     - after-tap retransmits
+   * - ``dupack_count``
+     - 127:124
+     - duplicate acknowledgements
+
+Processing of a descriptor
+--------------------------
+
+Each lane processes its descriptors one at a time in the order in which it
+receives them, and the result must equal the steps below.
+All sequence arithmetic is modular: GTP-U numbers modulo 2^16 with a window
+of 2^15, TCP numbers modulo 2^32 with a window of 2^31.
+Here ``now`` is ``timestamp[23:20]``.
+
+Lookup and allocation
+~~~~~~~~~~~~~~~~~~~~~
+
+A lookup hits when a valid way of the set holds the tag.
+On a miss a way is allocated.
+The victim is way 0 if it is invalid, else way 1 if it is invalid, else the
+way whose ``(now - age) mod 16`` is larger, and way 0 on a tie.
+The new entry has all counters, ``epoch``, ``hole_lo`` and ``hole_len`` at 0.
+A descriptor that allocates an entry raises no event from that table.
+
+Bearer update
+~~~~~~~~~~~~~
+
+A new bearer takes ``seq_valid = gtp_s`` and ``next_seq = gtp_seq + 1`` when
+``gtp_s`` is set, else 0.
+For a bearer that hits, the descriptor is in exactly one of these states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - state
+     - condition
+     - bearer update
+   * - none
+     - ``gtp_s`` is 0
+     - none
+   * - start
+     - ``gtp_s`` is 1 and ``seq_valid`` is 0
+     - ``seq_valid = 1``, ``next_seq = gtp_seq + 1``
+   * - in order
+     - ``d = gtp_seq - next_seq`` is 0
+     - ``next_seq = gtp_seq + 1``
+   * - gap
+     - ``d`` is between 1 and 32,767
+     - ``next_seq = gtp_seq + 1``, ``epoch + 1``, ``gap_count + 1``;
+       transport gap of ``d`` packets
+   * - behind
+     - ``d`` is 32,768 or more
+     - ``dup_count + 1`` when ``d`` is 65,535, else ``reorder_count + 1``;
+       ``next_seq`` stays
+
+``age`` becomes ``now`` in every case.
+
+Flow update
+~~~~~~~~~~~
+
+The flow table is used only when ``tcp_valid`` is set.
+The segment's length in sequence space is ``L = tcp_len + SYN + FIN``.
+A new flow takes ``next_seq = tcp_seq + L``, ``high_ack = tcp_ack`` and the
+bearer's ``epoch`` after this descriptor's bearer update.
+
+For a flow that hits while the bearer state is behind, only ``age`` changes.
+The TCP rows are not evaluated, because a late GTP-U packet carries a segment
+that the flow has usually passed already.
+
+Otherwise, with ``E = next_seq``, ``S = tcp_seq`` and ``dS = S - E``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - case
+     - condition
+     - flow update
+   * - in order
+     - ``dS`` is 0
+     - ``next_seq = S + L``, ``epoch`` from the bearer
+   * - hole
+     - ``dS`` is between 1 and 2^31 - 1
+     - ``next_seq = S + L``, ``epoch`` from the bearer, ``hole_count + 1``,
+       ``hole_lo = E[15:0]``, ``hole_len = min(dS, 65535)``
+   * - overlap
+     - behind, and ``S + L`` is ahead of ``E``
+     - ``next_seq = S + L``, ``epoch`` from the bearer
+   * - fill
+     - behind, ``S + L`` not ahead of ``E``, ``tcp_len`` above 0, and the
+       segment lies inside the open hole
+     - when ``o`` is 0, ``hole_lo + L`` and ``hole_len - L``
+   * - retransmit
+     - behind, ``S + L`` not ahead of ``E``, ``tcp_len`` above 0, and not
+       fill
+     - ``retx_count + 1``
+   * - old
+     - behind, ``S + L`` not ahead of ``E``, and ``tcp_len`` is 0
+     - none
+
+The segment lies inside the open hole when ``hole_len`` is above 0 and
+``o + L <= hole_len``, where ``o = (S[15:0] - hole_lo) mod 2^16``.
+Only 16 bits of the hole's start are kept, so a segment 64 KB or more below
+the hole can be taken for a fill.
+A new hole replaces an open one, so a later retransmission into the older
+hole is reported as an after-tap retransmit.
+
+When ``tcp_flags.ACK`` is set, ``high_ack`` becomes ``tcp_ack`` if that is
+ahead of it.
+If ``tcp_ack`` equals ``high_ack``, ``tcp_len`` is 0 and neither SYN nor FIN
+is set, ``dupack_count`` is incremented.
+``age`` becomes ``now``.
+
+Events
+~~~~~~
+
+A descriptor raises at most one event, the first of these that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - class
+     - name
+     - condition and size
+   * - 1
+     - transport gap
+     - bearer state gap; size ``d``
+   * - 2
+     - radio hole
+     - ``dir`` 0, bearer state in order, flow case hole, and the flow's
+       ``epoch`` equals the bearer's; size ``min(dS, 65535)``
+   * - 3
+     - core hole
+     - as class 2 with ``dir`` 1
+   * - 4
+     - after-tap retransmit
+     - flow case retransmit; size ``min(L, 65535)``
+
+A hole counts as radio or core loss only over contiguous GTP-U, so the
+bearer must be in order (``gtp_s`` set and ``seq_valid`` already set) and no
+gap may have been seen since the flow's last forward segment.
+A hole after a gap only moves the flow on, because the gap has already been
+reported.
+An event whose class is disabled in ``CLASS_EN`` is not sent, while the
+tables are updated as usual.
+
+Readout
+~~~~~~~
+
+A readout reads one entry by lane, table, set and way, and changes nothing.
+It is ordered after every descriptor that its lane received before it, and
+the order against descriptors still waiting at the desc ports is free.
+
+APB registers
+-------------
+
+The slave is APB3 on ``pclk``.
+Every register except ``ID`` lives in the ``clk`` domain, so an access to it
+takes a request and acknowledge handshake across the clock boundary and
+holds ``apb_pready`` low for a few ``pclk`` cycles.
+An access completes with ``apb_pslverr`` high and without effect when the
+address is unmapped, when it writes a read-only register, or when the
+``clk`` domain is in reset or initializing (``STATUS.ready`` is 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x544C_4101
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - bit 0 ``ready``: reset done and every lane initialized
+   * - 0x008
+     - ``CLASS_EN``
+     - RW
+     - bits 3:0 enable classes 1 to 4; reset value 0xF
+   * - 0x010
+     - ``RDO_CMD``
+     - RW
+     - a write starts a readout and completes when the entry has been
+       captured: bit 0 table (0 bearer, 1 flow), bit 1 way, bits 9:2 set
+       (bits 8:2 for the flow table, bit 9 ignored), bits 13:12 lane.
+       A read returns the last command
+   * - 0x014 to 0x020
+     - ``RDO_DATA0`` to ``RDO_DATA3``
+     - RO
+     - the entry of the last readout, bits 31:0 in ``RDO_DATA0``; a bearer
+       entry leaves ``RDO_DATA2`` and ``RDO_DATA3`` at 0
+   * - 0x040 + 4c
+     - ``EVT_COUNT<c>``
+     - RO
+     - events of class ``c + 1`` (c = 0 to 3) sent at the evt port, modulo
+       2^32
+   * - 0x060 + 4i
+     - ``DESC_COUNT<i>``
+     - RO
+     - descriptors taken at link ``i``, modulo 2^32
+
+Resets and initialization
+-------------------------
+
+``rst_n`` and ``presetn`` can be asserted alone, in any order, at any time.
+
+While ``rst_n`` is low and for the initialization after it, no
+``desc<i>_ready`` or ``evt_valid`` is high.
+Descriptors and events in flight are lost, the tables are invalidated,
+``CLASS_EN`` returns to 0xF and every counter to 0.
+Each lane writes an invalid entry to all 128 rows of its macros, which takes
+128 cycles, and then hands its 16 credits to the top.
+``desc<i>_ready`` rises and ``STATUS.ready`` reads 1 once every lane has done
+so.
+An APB access that is under way when ``rst_n`` falls, or that needs the
+``clk`` domain while it is in reset or initializing, completes with
+``apb_pslverr``.
+
+``presetn`` returns only the APB slave to idle.
+Configuration, counters, tables and traffic are not touched.
+An access in progress is abandoned.
+A readout issued before the reset is discarded when it returns, and the
+first readout after the reset waits for it, so every access after the reset
+completes with its own data.
+An access may start in the first ``pclk`` cycle after ``presetn`` rises.
+
+Ordering and contention
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - descriptors of one link
+     - taken and processed in order
+   * - descriptors of one TEID on different links
+     - processed in crossbar grant order, which is free
+   * - back-to-back descriptors of one key, or of one set with different
+       keys, including allocation and eviction
+     - each sees the result of every earlier descriptor of its lane, as if
+       processed one at a time
+   * - a macro row read and written in the same cycle
+     - never relied on; the simulation model returns inverted data
+   * - a readout and updates in flight in its lane
+     - the readout sees every update of descriptors that reached the lane
+       before it
+   * - a readout and held ``evt_ready``
+     - the readout completes, because it does not pass through the event
+       path
+   * - both event macro banks wanted in one cycle
+     - the read waits one cycle, hidden by the output staging; order is
+       kept
+   * - an event leaving the lane and a descriptor retiring without one in
+       the same cycle
+     - two credits return at once (``req_credit`` = 2)
+   * - events of one lane
+     - leave in the order of their descriptors
+   * - events of different lanes
+     - interleaved in merge grant order, which is free
+
+Latency and rate
+----------------
+
+Without contention an event leaves at most 15 cycles after the edge that
+accepted its descriptor.
+Every link sustains one descriptor per clock while its TEIDs are spread over
+the lanes, independent of ``SKID_DEPTH``.
+The evt port sustains one event per clock.
+
+Lane ports
+----------
+
+``tla_lane`` is hardened once and placed four times.
+Every input is registered at the lane boundary, except ``rec_ready``, and
+every output comes from a register.
+Port budgets are given from the mean clock arrival at the lane's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - port
+     - dir
+     - width
+     - budget
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - clock, and synchronous reset registered at the top
+   * - ``req_valid``
+     - in
+     - 1
+     - 450 ps
+     - a request is present; taken unconditionally
+   * - ``req_data``
+     - in
+     - 193
+     - 450 ps
+     - bits 191:0 a descriptor; bit 192 marks a readout, whose selector is
+       in ``teid`` bits 13:0 as in ``RDO_CMD``
+   * - ``req_credit``
+     - out
+     - 2
+     - 400 ps
+     - credits returned in this cycle (0, 1 or 2)
+   * - ``rdo_valid``, ``rdo_data``
+     - out
+     - 1, 64
+     - 400 ps
+     - readout beat; one beat for a bearer entry, two in consecutive cycles
+       for a flow entry (bits 63:0 first)
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - 1, 64
+     - 400 ps
+     - event record; ``lane`` is 0 and the top fills it in
+   * - ``rec_ready``
+     - in
+     - 1
+     - 450 ps
+     - the top takes the record in this cycle
+   * - ``cfg_class_en``
+     - in
+     - 4
+     - 450 ps
+     - class enables from ``CLASS_EN``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     -
+     - the lane's four scan chains
+
+The top holds one credit for every free slot of the lane's 16-entry record
+FIFO and sends a descriptor only against a credit.
+A readout needs no credit and returns none.
+The lane returns a credit when a descriptor retires without an event and
+when a record leaves its FIFO.
