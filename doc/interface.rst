@@ -468,6 +468,11 @@ address is unmapped, when it writes a read-only register, or when the
      - ``CLASS_EN``
      - RW
      - bits 3:0 enable classes 1 to 4; reset value 0xF
+   * - 0x00C
+     - ``CREDITS``
+     - RO
+     - bits 5k+4:5k hold the credits that the top holds for lane ``k``; 16
+       for every lane whenever the analyzer is idle and the evt port drained
    * - 0x010
      - ``RDO_CMD``
      - RW

@@ -1,0 +1,1144 @@
+Design of the tunnel loss analyzer
+==================================
+
+The analyzer looks for packet loss in the GTP-U traffic of four 400GbE links.
+For each packet, an upstream parser hands it one 192-bit header descriptor on
+the port of the link that carried the packet.
+Each descriptor is steered by its TEID to one of four identical analysis lanes,
+so one lane always tracks a given tunnel.
+The lane keeps a bearer entry for each tunnel direction and a flow entry for
+each inner TCP flow, updates both for each descriptor, and decides whether the
+packet shows loss and where that loss happened.
+Loss leaves the analyzer as 64-bit events, which are buffered and sent east to
+the host DMA neighbor.
+Configuration and context readout go through a 32-bit APB port on a separate
+clock.
+Ports, formats, processing rules and registers are specified in "Interface of
+the tunnel loss analyzer" and are not repeated here.
+
+Levels
+------
+
+We build the analyzer on ASAP7 with the restricted cell list, at 900 MHz at SS
+(0.63 V, 100 C), as two levels.
+``tla_lane`` is hardened once and placed four times.
+``tla_top`` holds the dispatcher, the crossbar, the event path and the APB
+slave, and sees the lanes as blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 22 40
+
+   * - level
+     - instances
+     - own cells (planned)
+     - macros
+   * - ``tla_top``
+     - 1
+     - 16,000
+     - 2 fakeram_256x64 (event buffer)
+   * - ``tla_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 20,000 each
+     - 8 fakeregfile_128x64 (4 bearer, 4 flow)
+
+That makes 36,000 unique and 96,000 placed cells, and 34 macros.
+The one sizing parameter is ``SKID_DEPTH`` at the top (1 to 4, planned 2).
+It is set after the first synthesis to bring the top nearest its 16,000
+cells.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - unit
+     - module
+     - placed in
+   * - ingress (4)
+     - ``tla_ingress``
+     - west region, at the height of the lane with the same index
+   * - crossbar (4)
+     - ``tla_xbar``
+     - west region, beside the request pins of its lane
+   * - lane (4)
+     - ``tla_lane``
+     - the column in the middle of the die
+   * - record merge
+     - ``tla_rec_merge``
+     - east region, beside the record pins of the lanes
+   * - event buffer
+     - ``tla_evt_buffer``
+     - east region, at mid-height
+   * - APB slave
+     - ``tla_apb``
+     - south end of the west region
+
+A descriptor on ``desc<i>`` (link ``i``, 0 to 3) is taken into the port
+register of ingress unit ``i``.
+The ingress mixes the TEID into a 32-bit key as the interface document
+describes under "Steering", and bits 1:0 of the key select the lane.
+Behind the port register sits a skid buffer of ``SKID_DEPTH`` entries, and
+``desc<i>_ready`` comes from a register.
+While the skid is empty, the crossbar takes the descriptor straight from the
+port register.
+
+Each lane has a crossbar of its own, which arbitrates round-robin among the
+four ingress heads and a pending readout, and drives ``req_valid`` and
+``req_data`` from an output register.
+The lane has no ready signal.
+Instead, the crossbar holds one credit for each free slot of the 16-entry
+record FIFO in its lane and sends a descriptor only against a credit.
+The lane returns credits on ``req_credit`` (0, 1 or 2 per cycle), and its
+pipeline does not stall.
+
+In the lane, a request passes seven stages that read both tables, update them
+and classify the descriptor.
+A descriptor that raises an event leaves a 64-bit record in the record FIFO,
+and one that does not gives its credit back at once.
+
+The record merge takes records from the four lanes through a two-entry skid per
+lane and a round-robin 4:1, and fills in the lane field.
+The event buffer behind it is a 512-entry FIFO in two fakeram_256x64 macros
+(``u_evt_ram0`` holds the even entries and ``u_evt_ram1`` the odd ones),
+followed by four entries of output staging and a two-entry output skid at the
+evt port.
+The macros are bypassed while they hold no event and no macro read is in
+flight.
+Events therefore see no macro latency as long as the host keeps up, and they
+keep their order.
+``evt_ready`` is the one input that acts in the same cycle, on the load enables
+of the output skid, and everything behind the skid sees a registered ready.
+
+The APB slave runs APB3 on ``pclk``.
+Apart from ``ID``, its registers live in the ``clk`` domain and are reached
+through a request and acknowledge handshake.
+A context readout travels to its lane through the crossbar like a descriptor
+and sees all updates issued before it, but it takes no credit.
+The lane answers on its separate ``rdo`` port, which leads straight back to the
+APB side, and a readout completes even while ``evt_ready`` is held low.
+One readout is outstanding at a time.
+Each access that needs ``clk`` carries a one-bit token, and a readout that
+returns after a ``presetn`` reset no longer matches the token and is dropped.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 12 50
+
+   * - clock
+     - port
+     - func period
+     - shift period
+     - logic
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - everything except the APB slave, the four lanes included
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave, asynchronous to ``clk``
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps.
+Cells and nets get 5% OCV, and the macros get 10% because they have a typical
+view only.
+Setup and hold are signed off at SS and FF, and power and static IR drop at TT
+(0.7 V, 25 C).
+The clock enters at the middle of the west edge.
+The top tree is balanced against the insertion delay that the timing views of
+the lane report, and the macro clock pins hang on the register tree.
+Each crossing between ``pclk`` and ``clk`` goes through ``tla_sync2`` with its
+data held stable while it crosses, and is constrained by a bounded maximum
+delay rather than a clock group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 28 40
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - port budgets
+   * - func
+     - 0
+     - 0
+     - ``clk`` 1.111 ns, ``pclk`` 10 ns
+     - desc and evt ports 500 ps in and 450 ps out, APB ports 5 ns on
+       ``pclk``
+   * - shift
+     - 1
+     - 1
+     - 10 ns on each clock port
+     - 2.5 ns on each port
+
+Port budgets count from the mean clock arrival.
+Each port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 30 32
+
+   * - reset
+     - synchronized by
+     - clears
+     - while it is asserted alone
+   * - ``rst_n``
+     - ``tla_reset_sync`` on ``clk``, then one register for each lane
+     - tables, counters, ``CLASS_EN``, descriptors and events in flight
+     - APB accesses that need ``clk`` complete with ``apb_pslverr`` until
+       ``STATUS.ready`` reads 1
+   * - ``presetn``
+     - ``tla_reset_sync`` on ``pclk``, and a second one on ``clk``
+     - the APB slave and the pending access
+     - configuration, counters, tables and traffic carry on
+
+A synchronizer asserts its reset asynchronously and releases it after two
+clock edges.
+Its flops are the only ones without scan, and in ``test_mode`` the resets come
+straight from the pins.
+All other flops have a synchronous reset or none.
+After ``rst_n`` each lane writes an invalid entry into all 128 rows of its
+macros, which takes 128 cycles, and only then hands its 16 credits to the top.
+No descriptor is accepted until all four lanes have done so.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - RQ
+     - request register at the west edge, TEID mix recomputed for set and tag
+   * - RM
+     - bearer and flow set indices presented to the macro read ports
+   * - RD
+     - read data of both ways of both tables registered
+   * - MT
+     - each way replaced by the youngest write in flight to the same set and
+       way, tags compared, hit, way and victim chosen
+   * - UP
+     - one-cycle update of both tables
+   * - CL
+     - loss class and event size, write-back presented to the macros
+   * - EM
+     - record formatted into the record FIFO, or the credit returned
+
+The bearer table has 256 sets of two ways with 64-bit entries.
+Row ``r`` of the bearer macros holds set ``2r`` in macros 0 and 1 (one way
+each) and set ``2r+1`` in macros 2 and 3.
+The flow table has 128 sets of two ways with 128-bit entries, and each way
+spans two macros.
+The bit layouts are given under "Table entries" in the interface document.
+
+A write computed in UP reaches its macro at the end of CL, while the macros
+read synchronously at the end of RM.
+The four requests behind a write therefore read stale data.
+The request right behind it is handled inside UP.
+If it has the same key, UP takes the result of its predecessor, and if only
+the set matches, UP resolves hit and victim again against the way that the
+predecessor used.
+For the second, third and fourth requests behind, MT takes the state from the
+UP, CL and write-back (WB) registers, matched by set and way, and the youngest
+match wins.
+The cycles are worked out under "Forwarding window" below.
+The flow table uses the same window, and the bypass fanout reaches both macro
+groups.
+The design never relies on a read of a row in the cycle in which that row is
+written.
+The simulation model of the macro returns inverted data for such a read, so
+any dependence shows up in the testbench.
+
+The bearer update takes one cycle because descriptors of one tunnel can arrive
+back to back, and each must see the result of the one before it.
+With a two-cycle update the next request would reach UP before the result of
+its predecessor exists, and we would have to stall it, which breaks the rate
+of one descriptor per clock.
+The loop that must close in one clock is the forwarded-state select, the
+16-bit modular compare and the next-state select, and it sits behind the macro
+read and the wide bypass muxes.
+We estimate it at 750 to 900 ps against 1,078 ps (the period less the setup
+uncertainty), and the loss of the three-high AOI and OAI cells makes it
+deeper.
+To keep it short, MT precomputes whatever does not depend on the result of the
+predecessor.
+For example, the sequence difference ``d`` is formed both against the
+forwarded ``next_seq`` and against ``gtp_seq + 1`` of the predecessor, which is
+where the predecessor leaves ``next_seq`` whenever it moves it.
+UP then only selects.
+Tag compares against the key of the predecessor and the TCP difference ``dS``
+are prepared the same way.
+
+Loss classes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 52 20
+
+   * - class
+     - name
+     - raised when
+     - size
+   * - 1
+     - transport gap
+     - ``gtp_seq`` is ahead of the expected one
+     - missing GTP-U packets
+   * - 2
+     - radio hole
+     - uplink, GTP-U contiguous since the last forward segment of the flow,
+       and ``tcp_seq`` ahead of the expected one
+     - missing bytes
+   * - 3
+     - core hole
+     - as class 2, but downlink
+     - missing bytes
+   * - 4
+     - after-tap retransmit
+     - a segment with payload lies wholly below the expected sequence and
+       fills no open hole
+     - retransmitted bytes
+
+A transport gap is loss on the GTP-U path ahead of the tap.
+A TCP hole over contiguous GTP-U means that the segment was lost before
+encapsulation, on the radio side for uplink and in the core for downlink.
+A segment that the tap has already seen, sent again, means loss after the tap.
+A descriptor raises at most one event, taking the first class in the table
+that applies, and the first descriptor of a new bearer or flow raises none.
+Sizes saturate at 65,535.
+
+A bearer carries many flows, and the GTP-U sequence must be contiguous over the
+whole span of a TCP hole, not only since the last packet of the bearer.
+The bearer therefore keeps a transport-loss epoch, a two-bit count of its
+gaps, and each flow stores the epoch seen with its last forward segment.
+For example, a bearer carries flows F1 and F2, GTP-U packet 101 of F1 is lost,
+and 102 of F2 reports the transport gap.
+When 103 of F1 arrives 1,000 bytes ahead of the sequence that F1 expects, the
+epochs differ, and the flow only moves on instead of raising a radio hole for
+the same loss.
+When ``gtp_s`` is set and ``gtp_seq`` is behind, the TCP rules are skipped,
+because the reordered packet would otherwise look like an after-tap
+retransmit.
+The exact rules are under "Processing of a descriptor" in the interface
+document.
+
+Test structures
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - chains
+     - clock
+     - ``scan_in`` and ``scan_out`` bits
+   * - 4 in each lane
+     - ``clk``
+     - 4k to 4k+3 for ``u_lane<k>``
+   * - 4 in the top
+     - ``clk``
+     - 19:16
+   * - 1 in the top
+     - ``pclk``
+     - 20
+
+All flops except those of the reset synchronizers are scan flops.
+The scan flops are SDFH cells, whose QN output inverts, and the scan chain
+report gives the number of inversions along each chain.
+Chains are stitched by location after placement, balanced in length within a
+clock, and do not end on the first stage of a synchronizer.
+``scan_out`` is gated by ``scan_en`` and stays at 0 in functional mode.
+The lane chains enter and leave on the west edge of the lane and reach the
+south pins through the west region.
+
+Clock gates are ICG cells behind ``tla_clock_gate``, with the test enable on
+``scan_en``.
+They gate the skid entries, the pipeline data registers by stage valid, the
+record FIFO, the output staging and the APB register banks.
+A gated bank whose flops have a reset is also enabled during reset, or the
+reset would not reach it.
+
+There are three reset synchronizers, each a ``tla_reset_sync``.
+One brings ``rst_n`` onto ``clk``, one brings ``presetn`` onto ``pclk``, and a
+third brings ``presetn`` onto ``clk``, where it clears the pending APB access.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle of about 206 x 309 um with its long edges west
+and east.
+Descriptors enter on the west edge, events leave on the east edge, and the APB
+and scan pins sit on the south edge.
+The four lanes stand in one column in R0, ``u_lane0`` in the south, each about
+138 x 71.3 um, with 5 um channels between them.
+A west dispatch region 40 um wide and an east event region 24 um wide flank
+the column, a 5 um south channel runs under ``u_lane0``, and a 2 um margin
+surrounds the core.
+These sizes are derived under "Sizes and margins".
+In the sketch, a skid in the east region is the merge skid of the lane beside
+it.
+
+::
+
+                  west        lane column               east
+                 40 um          138 um                  24 um
+        309 +-----------+---------------------------+----------+
+            | ingress 3 |                           | skid 3   |
+   desc3 -> | xbar 3    |          u_lane3          |          |
+            |           +---------------------------+          |
+            | ingress 2 |                           | skid 2   |
+   desc2 -> | xbar 2    |          u_lane2          | evt ram1 |
+            |           |                           |          |
+     clk -> |           +---------------------------+ merge,   | -> evt
+            | ingress 1 |                           | staging, |
+   desc1 -> | xbar 1    |          u_lane1          | skid 1   |
+            |           |                           | evt ram0 |
+            |           +---------------------------+          |
+            | ingress 0 |                           |          |
+   desc0 -> | xbar 0    |          u_lane0          | skid 0   |
+            | APB slave +------ south channel ------+          |
+          0 +-----------+---------------------------+----------+
+                APB and scan pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - area
+     - x (um)
+     - y (um)
+   * - west region
+     - 2 to 42
+     - 2 to 307.1
+   * - ``u_lane<k>``
+     - 42 to 179.9
+     - 7 + 76.28k to 78.3 + 76.28k
+   * - south channel
+     - 42 to 179.9
+     - 2 to 7
+   * - east region
+     - 179.9 to 203.9
+     - 2 to 307.1
+   * - ``u_evt_ram0``
+     - 187.2 to 203.9
+     - 97.6 to 139.6
+   * - ``u_evt_ram1``
+     - 187.2 to 203.9
+     - 169.6 to 211.6
+
+Ingress ``i`` sits at the height of ``u_lane<i>``, and each crossbar sits
+beside the request pins of its lane in the lower half of the lane height.
+The four skid heads run the full height of the west region, because any link
+can send to any lane.
+The APB slave sits at the south end, next to the south pins and the south
+channel.
+The four readout buses are merged as they pass down the region, each
+``rdo_data`` ANDed with its ``rdo_valid`` and ORed into one bus.
+This is safe because one readout is outstanding at a time, and it keeps one
+65-bit readout bus in each horizontal cut instead of up to three.
+
+In the east region the two event macros (16.72 x 42 um) stand one above the
+other around mid-height, in R0 with their pins facing west, flush with the
+east edge of the core and with a 3 um pin channel to their west.
+The tap inserter can leave rows shorter than 14 um beside a macro without
+taps, and the 4.3 um strip between the lane column and the pin channel
+therefore carries wires only.
+The 30 um gap between the macros holds the 4:1 merge, the event buffer control,
+the output staging and the output skid, with the evt pins on the east edge in
+front of it.
+The merge skid of each lane sits beside the record pins of that lane.
+Those pins lie between 60 and 70 um above the south edge of the lane, where
+the pins of ``u_lane1`` face the gap and those of the other lanes clear the
+macros.
+
+Over the lanes the top has only vertical M7, so no top net can cross a lane
+from west to east.
+Nets between the two regions use the south channel and are registered at both
+ends.
+The channels between the lanes carry the top power rails and, between
+``u_lane1`` and ``u_lane2``, the clock from its entry at mid-west to the east
+region.
+
+::
+
+            north edge of the lane, 138 um
+      +--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+---------------+
+      |  |B0|  |B1|  |B2|  |B3|  |F0|  |F1|  |F2|  |F3|  | EM and        |
+      |  |  |  |  |  |  |  |  |  |  |  |  |  |  |  |  |  | record FIFO   | -> rec
+      +--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+               |
+      |                                                                  |
+   -> |  RQ    RM    RD    MT    UP    CL                                |
+      +------------------------------------------------------------------+
+      req, req_credit, rdo, cfg and scan pins on the lower west edge
+
+In the lane the eight macros (``u_bearer_ram0`` to ``u_bearer_ram3`` and
+``u_flow_ram0`` to ``u_flow_ram3``) stand in one row along the north edge, the
+bearer group from the west edge and the flow group next to it.
+All are R0 with their pins facing west onto a 3 um pin channel, and the row
+keeps a 2 um keep-out below it and at its east end.
+The stages RQ to CL run west to east in the band beneath the row, with the
+update logic under the join of the two groups, where the bypass wires to both
+groups are shortest.
+EM and the record FIFO fill the rows east of the macro row, beside the record
+pins.
+The macro pins are on M4, and the buses turn south on M5, which may pass over
+the macros because their obstructions stop at M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - level
+     - edge
+     - pins
+   * - top
+     - west
+     - ``desc<i>_*`` at the height of ``u_lane<i>``, ``clk`` and ``rst_n`` at
+       mid-height
+   * - top
+     - east
+     - ``evt_valid``, ``evt_ready`` and ``evt_data`` at mid-height
+   * - top
+     - south
+     - ``apb_*``, ``pclk`` and ``presetn`` under the west region, then
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+   * - lane
+     - west
+     - ``req_*``, ``req_credit``, ``rdo_*``, ``cfg_class_en``, ``clk``,
+       ``rst_n`` and the scan ports, in the lower half
+   * - lane
+     - east
+     - ``rec_valid``, ``rec_ready`` and ``rec_data``, 60 to 70 um above the
+       south edge
+
+Pins on the west and east edges use M4 and M6, and pins on the south edge use
+M5 and M7.
+The lane routes on M1 to M6, and the top routes its signals up to M7.
+M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - level
+     - layers
+     - power grid
+   * - lane
+     - M1, M2
+     - followpins on the rows
+   * - lane
+     - M5
+     - vertical straps, also over the macros to reach their M4 supply pins
+   * - lane
+     - M6
+     - horizontal straps over the whole lane, which are its supply pins
+   * - top
+     - M1, M2
+     - followpins in the regions and channels
+   * - top
+     - M5
+     - straps over the event macros to reach their M4 supply pins
+   * - top
+     - M7
+     - vertical straps of 0.544 um over the whole die, which also land on the
+       M6 straps of the lanes
+   * - top
+     - M8, M9
+     - straps of 1.6 um, fed from bumps on a 50 um pitch for each rail,
+       modelled as the straps under a 16 um pad
+
+Restricted cells and budgets
+----------------------------
+
+Manufacturing has approved a restricted cell list for the yield ramp, and we
+close on it.
+A script builds the allowed list from the installed ASAP7 Liberty at build
+time and only removes cells:
+
+* every cell of half drive or less (xp5, xp33, xp25 and smaller),
+* every AOI or OAI with a three-high stack, that is a group of three inputs or
+  three groups (AOI31, AOI211, AOI221, OAI33 and the like),
+* every SLVT flop, latch and clock gate.
+
+Fill, tap cells and the macros stay as shipped.
+The list binds synthesis, sizing, the clock tree, hold repair and all ECOs at
+both levels.
+Losing the complex gates makes the update loop deeper, and the larger minimum
+drive together with hold repair takes placement room.
+That room is planned into the lane outline under "Lane outline".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 28 20
+
+   * - target
+     - limit
+     - level
+   * - off-list instances in a final netlist
+     - none
+     - both
+   * - hold buffer area
+     - under 8% of cell area
+     - both
+   * - SLVT cells
+     - at most 25% of cells
+     - both
+   * - utilization at the floorplan
+     - 56%
+     - lane
+   * - channel width
+     - at most 10 um
+     - top
+   * - static IR drop
+     - 0.75% in the lane, 2.25% at the top
+     - both
+
+Scripts of the project check the off-list instances, the hold buffers and
+SLVT, and hold the placed design to the utilization, channel widths, pin
+sides, macro orientation, routing layers and scan chains.
+
+Verification
+------------
+
+A Python reference model processes the descriptors of each lane one at a time
+in arrival order, following the interface document.
+It gives the expected events, readouts and table contents, and writes the
+test vectors into ``tests/cases/``.
+
+The testbench is self-checking, drives ``tla_top`` at its ports, and is
+written from the specification rather than from the RTL.
+It reads the vectors, checks each event field and readout word against the
+model, and has at most twelve runs that take under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it shows
+   * - workload
+     - all four links busy in each cycle, the four descriptors of a cycle bound
+       for four different lanes, ``evt_ready`` high, with the rate and
+       latency figures below
+   * - random
+     - random traffic with random ``evt_ready``
+   * - hazards
+     - back-to-back descriptors of one key or one set, allocation and
+       eviction
+   * - backpressure
+     - ``evt_ready`` stalls longer than the staging, exact event order
+   * - readout
+     - readouts under traffic and with ``evt_ready`` held low
+   * - resets
+     - ``rst_n`` alone and ``presetn`` alone in mid-traffic, each followed
+       by an access in the first cycle after release
+
+The workload prints ``FIGURE lane_rate_permille``, which is 1000 times the
+accepted descriptors over four times the cycles, counted over at least 4,096
+cycles after the first 64, and must reach 1000.
+It also prints ``FIGURE event_latency_cycles``, the longest time from the
+accepting edge to ``evt_valid`` for events without contention, which must not
+exceed 15.
+Because the bench cannot override ``SKID_DEPTH``, ``make skid-sweep`` runs
+the workload on copies of the RTL at depths 1 to 4, and each must reach 1000.
+
+Two small Murphi models, run by ``make model`` outside CI, check the protocol
+before and beside the RTL.
+The message model covers descriptors, requests against credits, the two-bit
+credit return, records, the event path and readouts with their token and the
+resets, and checks credit conservation, event order and loss, readout data
+and deadlock.
+The pipeline model steps the lane pipeline cycle by cycle with both tables at
+the smallest size at which requests collide, with only the stalls and
+bypasses of this plan.
+It checks that each request sees the state that processing in arrival order
+would give it.
+What the models leave out and what they found is recorded with them.
+
+Sign-off is the installed ``signoff`` command, configured for each level
+under ``signoff/``.
+CI runs its lock, design and bench groups, the lane flow through global
+placement, the early checks and the floorplan check on each landing.
+``make signoff`` rebuilds both levels to GDS and runs the full sign-off
+outside CI.
+
+Sizes and margins
+-----------------
+
+The figures in this section are plan estimates, and none has been measured on
+the design yet.
+The only tool run behind them is the trial synthesis for the cell area.
+Figures that rest on the macro views are marked as estimates, because the
+fakeram and fakeregfile views are typical-only abstracts.
+
+Lane outline
+~~~~~~~~~~~~
+
+The average cell area comes from a trial synthesis of the stock gcd example
+of the OpenROAD flow, mapped by Yosys and ABC onto the RVT SS Liberty with the
+removed cells as dont-use and the flops mapped to DFFHQNx2.
+It gives 276 cells in 35.6 um2, of which 241 logic cells average 0.103 um2.
+Our flops become SDFHx2 scan flops of 0.379 um2 (cell LEF).
+About a fifth of the lane cells are flops, 1,024 in the record FIFO and about
+3,000 in the pipeline, UP, CL and WB registers.
+A lane cell then averages 0.2 x 0.379 + 0.8 x 0.103 = 0.158 um2, which we
+round to 0.16 um2.
+This stays an estimate until the first synthesis of the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - area
+   * - 20,000 cells at 0.16 um2
+     - 3,200 um2
+   * - about 2,000 TAPCELL_ASAP7_75t_R at 0.029 um2
+     - 58 um2
+   * - 8 fakeregfile_128x64 of 8.36 x 33.6 um (LEF abstract, estimate)
+     - 2,247 um2
+   * - core at 56% (cells, taps and macros over the core)
+     - 9,831 um2
+
+The die arithmetic below sets the shape at 264 rows of 0.27 um and 2,554 sites
+of 0.054 um, which is 137.9 x 71.3 um.
+With a 3 um pin channel beside each macro and a 2 um keep-out, the macro row
+is 8 x (3 + 8.36) + 2 = 92.9 um wide and 33.6 + 2 = 35.6 um tall.
+Its 3,307 um2 take no cells, and the remaining 6,524 um2 of rows hold the
+cells and taps at 50%.
+The gap between that 50% and the nominal 56% is the room that the larger
+minimum drive, timing repair and hold buffers will take.
+The outline is fixed after the first synthesis, when the flow computes it
+from the netlist by the same arithmetic.
+
+Die
+~~~
+
+With a lane of ``Lw`` x ``Lh`` um, the die is
+
+.. code-block:: text
+
+   W = 2 + 40 + Lw + 24 + 2          margin, west region, lane, east region, margin
+   H = 2 + 5 + 4 Lh + 3 x 5 + 2      margin, south channel, lanes, channels, margin
+   H = 1.5 W                         long edges west and east
+   Lw x Lh = 9,831 um2
+
+which gives ``Lw`` = 137.9 um, ``Lh`` = 71.3 um, ``W`` = 205.9 um and
+``H`` = 309.1 um (0.064 mm2), a ratio of 1.50.
+The shape of the lane is free, and the die ratio sets it (1.93:1).
+A larger lane after synthesis grows the die in both directions at the same
+ratio.
+
+West region
+~~~~~~~~~~~
+
+Each skid head carries 193 bits, the descriptor and its request, and must
+reach all four crossbars.
+Each horizontal cut of the region is therefore crossed by all four heads,
+772 wires, and with their grant lines 776 wires in all.
+They run vertically on M5 (pitch 0.048 um) and M7 (pitch 0.064 um) of the
+technology LEF, and M3 is left to the local wiring of the ingress and
+crossbar cells.
+The global router of the ASAP7 platform reserves 25% of each layer, which we
+take as the derating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - width
+     - M5 + M7 tracks
+     - 776 wires, raw
+     - after derating
+   * - 30 um
+     - 625 + 468 = 1,093
+     - 71%
+     - 95%
+   * - 40 um
+     - 833 + 625 = 1,458
+     - 53%
+     - 71%
+   * - 45 um
+     - 937 + 703 = 1,640
+     - 47%
+     - 63%
+
+At the worst cut, between ``u_lane0`` and ``u_lane1``, other nets join the bus
+on their way to the APB slave and the south pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - nets at the cut above ``u_lane0``
+     - wires
+   * - skid heads and grants
+     - 776
+   * - readout bus, merged
+     - 65
+   * - scan chains of three lanes
+     - 24
+   * - readout command and issue lines
+     - 17
+   * - credit counts of three lanes for ``CREDITS``
+     - 15
+   * - ``CLASS_EN``, lane resets and descriptor count strobes
+     - 10
+   * - total
+     - 907
+
+That is 62% of the raw tracks at 40 um and 83% after derating, or 74% at
+45 um.
+Four separate readout buses would add another 130 wires, which is why they are
+merged.
+We take 40 um, the narrowest width that keeps the bus itself near 70% of the
+derated tracks.
+The first global route of the top confirms it from its congestion map.
+The slow nets (scan, ``CLASS_EN`` and the counts) can move onto M7 over the
+lanes where they can turn in a channel, and if the route still overflows the
+region grows to 45 um.
+
+South channel
+~~~~~~~~~~~~~
+
+The event counters sit beside the evt port and are read one at a time.
+The channel therefore carries:
+
+* a 2-bit counter select going east and the 32-bit count coming back,
+* the resets of the east region,
+* the links of the top scan chains between the two regions.
+
+That is about 40 nets, each registered at both ends and given a full cycle
+for about 170 um of wire.
+The channel routes on the horizontal layers M4 (pitch 0.048 um) and M6 (pitch
+0.064 um), which give 27.3 tracks per um after derating, and 40 nets need
+1.5 um.
+We make it 5 um like the channels between the lanes, well under the 10 um
+limit, which also leaves rows for a repeater if the route asks for one.
+
+Credits
+~~~~~~~
+
+A credit goes round this loop for a descriptor that raises no event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - where the credit is
+   * - n
+     - request in RQ
+   * - n+1 to n+6
+     - RM, RD, MT, UP, CL, EM
+   * - n+7
+     - ``req_credit`` high at the lane pins
+   * - n+8
+     - in the credit counter of the crossbar, which grants against it
+   * - n+9
+     - ``req_valid`` from the crossbar output register at the lane pins
+   * - n+10
+     - the next request in RQ
+
+From a credit return at the lane to the next request reaching the lane takes
+three cycles, and the request then holds its credit for seven cycles inside
+the lane.
+A credit therefore comes round in about ten cycles, and at one request per
+clock about ten credits are in flight.
+The 16 credits leave six spare for records waiting in the FIFO, and traffic
+without events runs at one descriptor per clock.
+With events the credit comes back only when the record leaves the FIFO, and
+the rate is then bounded by the evt port at one event per clock for the whole
+analyzer, not by the credits.
+
+Skid depth
+~~~~~~~~~~
+
+``desc<i>_ready`` comes from a register, so it falls one cycle after the head
+of a link stalls, and one more descriptor can arrive in that cycle.
+One skid entry catches it, and no descriptor is lost at any depth.
+While the head is not stalled, the crossbar takes the port register directly
+and the skid is not on the path at all.
+A link therefore runs at one descriptor per clock at any depth from 1 to 4,
+as long as its TEIDs spread over the lanes.
+Deeper skids only absorb short contention, for example two links sending to
+one lane in the same cycles, where the losing link keeps its ready high for
+about ``SKID_DEPTH`` more cycles.
+Over a longer burst a lane still takes one request per clock whatever the
+depth.
+
+We plan a depth of 2, which covers the registered ready and one cycle of
+contention.
+Each entry costs 4 x 193 = 772 flops at the top, about 290 um2 in SDFHx2
+alone, which makes the depth the main size lever of the top.
+
+Forwarding window
+~~~~~~~~~~~~~~~~~
+
+Take a write by request A, which is in UP in cycle ``t`` and is written into
+the macro at the edge that ends cycle ``t+1`` (the end of CL).
+A request reads its row at the edge that ends its RM cycle, three cycles
+before its UP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 22 32
+
+   * - request
+     - in UP in cycle
+     - reads at the end of cycle
+     - against the write
+     - state of A taken from
+   * - A+1
+     - t+1
+     - t-2
+     - before
+     - inside UP, from the result of A
+   * - A+2
+     - t+2
+     - t-1
+     - before
+     - UP register, in MT
+   * - A+3
+     - t+3
+     - t
+     - before
+     - CL register, in MT
+   * - A+4
+     - t+4
+     - t+1
+     - same edge, not trusted
+     - WB register, in MT
+   * - A+5
+     - t+5
+     - t+2
+     - after
+     - the macro
+
+A+1 cannot use MT, because A is still computing during the cycle that A+1
+spends in MT.
+The UP, CL and WB registers hold the result of A for the three cycles after
+UP, one each, which covers A+2 to A+4.
+The WB register exists only for A+4, whose read on the same edge as the write
+must not be trusted.
+A+5 reads after the write and needs no forwarding.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part of the path
+     - cycles
+   * - ingress and crossbar
+     - 2
+   * - lane, RQ to EM
+     - 7
+   * - record merge
+     - 1
+   * - event staging and output skid
+     - 2
+   * - total
+     - 12
+
+The count runs from the edge that accepts a descriptor at ``desc<i>`` to the
+first cycle of ``evt_valid`` without contention, that is with an empty skid, a
+free credit, an immediate merge grant and empty event macros.
+The limit is 15 cycles, which leaves three.
+We keep them for the top, where a register in the long wires of the west
+region or the south channel costs a cycle if the first route asks for one.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+At the desc and evt ports the top gives its neighbors 500 ps of the cycle on
+inputs and 450 ps on outputs.
+The lane treats the top as its neighbor in the same way and gives it 450 ps on
+inputs and 400 ps on outputs, as the interface document lists under "Lane
+ports".
+The top can live with 50 ps less because its drivers and receivers at the
+lane are registers of the top, whose delays we know.
+The 50 ps goes to the lane, whose ``rec_ready`` drives the FIFO pop without a
+register.
+Each side then closes alone against the views of the other, and flat timing
+across the hierarchy checks the sum.
+
+The clock-to-output of an SDFHx2 at SS is about 120 ps with 6 fF of load
+(Liberty), and its setup about 40 ps.
+Wire delays use the platform RC (M7 at 12.5 ohm and 0.147 fF per um).
+The period less the setup uncertainty is 1,078 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - path
+     - top side
+     - budget
+   * - top register to a lane input with the crossbar beside the pins
+       (120 ps clock-to-output, 30 ps of wire, 30 ps of skew)
+     - 180 ps
+     - 450 ps
+   * - top register to the farthest lane input, ``cfg_class_en`` of
+       ``u_lane3`` about 250 um away (120 + 150 + 30 ps)
+     - 300 ps
+     - 450 ps
+   * - lane output to a top register, ``rdo`` of ``u_lane3`` to the APB
+       slave about 250 um away through the merge gates (150 ps of wire, 40 ps
+       setup, 30 ps of skew)
+     - 220 ps
+     - 400 ps
+
+Inside the lane an input has 1,078 - 450 = 628 ps to its first register, and
+an output register has 1,078 - 400 = 678 ps to the pin, against about 170 ps
+of clock-to-output and output buffering.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add along the supply path, from a bump through M9
+and M8, down the M7 straps onto the M6 straps of the lane, and through the
+lane grid to the cells.
+Each level measures only its part, the lane fed over its M6 pins and the top
+from the bumps to the lane pins, and the 3% limit is therefore shared between
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - consumer
+     - power at TT
+     - basis
+   * - 8 context macros of a lane
+     - 12 mW
+     - model, 1.5 mW each
+   * - logic of a lane
+     - about 7 mW
+     - estimate
+   * - one lane over 9,831 um2
+     - about 19 mW
+     - 1.9 W/mm2
+   * - 2 event macros
+     - 4 mW
+     - model, 2 mW each
+   * - logic of the top
+     - about 6 mW
+     - estimate
+   * - analyzer
+     - about 86 mW
+     - 123 mA at 0.7 V
+
+The logic estimates are replaced by the power figure of the workload once it
+exists.
+About 25 bumps per rail cover the die at a 50 um pitch, about 5 mA each.
+Most of the resistance lies in the thin M9 and in the spreading of current
+from each bump, which belong to the top.
+The lane is fed from the M7 straps above it over its whole area, so its
+current travels only a few micrometres sideways.
+For reference, the sign-off tool's notes for ASAP7 (``signoff help closing``,
+"Tool traps between a stock flow and sign-off", section "asap7, at 20,000
+cells and more") report 1.3% for such a bump grid at 1.6 W/mm2 and 0.2% for the
+grid inside a block.
+Scaled to 2 W/mm2, the top would drop about 1.6% and the lane about 0.25%,
+about 1.9% in all against 3%.
+We split the 3% into 2.25% for the top (15.8 mV at 0.7 V) and 0.75% for the
+lane (5.3 mV).
+That leaves the top 0.6% above its estimate and the lane three times its
+estimate.
+The context macros draw 5.3 W/mm2 over their area, nearly three times the
+lane average, and that is where the margin of the lane is spent.
+These figures rest on the macro power model and are estimates.
+
+Event storage
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - place
+     - events
+   * - event macros, 2 x 256
+     - 512
+   * - output staging
+     - 4
+   * - output skid
+     - 2
+   * - merge skids, 4 x 2
+     - 8
+   * - lane record FIFOs, 4 x 16
+     - 64
+   * - total
+     - 590
+
+With ``evt_ready`` held low the analyzer absorbs about 590 events before the
+record FIFOs fill and the credits run out.
+Then ``desc<i>_ready`` falls and the links wait, and no event is dropped.
+Readouts still complete, because they do not use the event path.
+
+Hold buffers and SLVT
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - lane
+     - top
+   * - cells, flops among them
+     - 20,000, about 4,000
+     - 16,000, about 4,700
+   * - cell area (estimate)
+     - 3,200 um2
+     - 2,900 um2
+   * - hold buffer budget, 8% of cell area
+     - 256 um2
+     - 232 um2
+   * - the same in buffers of about 0.065 um2
+     - 3,900
+     - 3,600
+   * - expected at macro inputs
+     - 1,200
+     - 740
+   * - expected on scan shift paths
+     - 1,100
+     - 1,300
+   * - expected share of cell area
+     - 4.7%
+     - 4.6%
+   * - SLVT budget, 25% of cells
+     - 5,000
+     - 4,000
+
+The top has more flops for its size, because its ingress registers alone
+hold 2,300, and its cells average about 0.18 um2.
+The macro pins need about 50 ps of hold at each corner, which the sign-off
+tool's notes for ASAP7 put at about five buffers an input.
+The lane has about 240 macro input nets once each table shares one write data
+bus and each group one address, which gives 1,200 buffers.
+Those notes also report 800 hold buffers for 2,900 flops on scan shift
+paths, which we scale to our flop counts.
+Hold inside the lane reads a few picoseconds worse in flat timing than alone,
+so the lane repairs hold with about 6 ps of margin.
+The expected use of both levels rests on the typical-only macro views and is
+an estimate.
+
+SLVT is kept for the one-cycle loops in UP, the bypass selects in MT, and at
+the top the crossbar select and the event bypass.
+We expect these to need on the order of 10 to 15% of the cells, which is a
+guess until the first timing repair.
+Flops and clock gates are not SLVT, and the whole budget goes to logic.
