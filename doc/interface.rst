@@ -500,21 +500,25 @@ Resets and initialization
 
 ``rst_n`` and ``presetn`` can be asserted alone, in any order, at any time.
 
-While ``rst_n`` is low and for the initialization after it, no
-``desc<i>_ready`` or ``evt_valid`` is high.
+From the first ``clk`` edge after ``rst_n`` falls until the
+initialization after it has finished, no ``desc<i>_ready`` or ``evt_valid``
+is high.
 Descriptors and events in flight are lost, the tables are invalidated,
 ``CLASS_EN`` returns to 0xF and every counter to 0.
 Each lane writes an invalid entry to all 128 rows of its macros, which takes
 128 cycles, and then hands its 16 credits to the top.
 ``desc<i>_ready`` rises and ``STATUS.ready`` reads 1 once every lane has done
 so.
+Because every access to a ``clk`` register fails until then, the host polls
+``STATUS`` until a read completes without error.
 An APB access that is under way when ``rst_n`` falls, or that needs the
 ``clk`` domain while it is in reset or initializing, completes with
 ``apb_pslverr``.
 
 ``presetn`` returns only the APB slave to idle.
 Configuration, counters, tables and traffic are not touched.
-An access in progress is abandoned.
+An access in progress is abandoned, and whether a write that was cut off
+took effect is free.
 A readout issued before the reset is discarded when it returns, and the
 first readout after the reset waits for it, so every access after the reset
 completes with its own data.
