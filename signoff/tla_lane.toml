@@ -21,6 +21,22 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "req_credit"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
 name = "rec_ready"
 modes = ["func"]
 input_ns = [0.0, 0.45]

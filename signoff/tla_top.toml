@@ -15,6 +15,13 @@ sdc = ["constraints/tla_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tla_top.shift.sdc"]
 
+# Scan ports in func mode, at the descriptor and event budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
