@@ -39,7 +39,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazard",
+      "+test=directed",
+      "+test=credits",
+      "+test=readout",
+      "+test=apb_reset",
+      "+test=stall",
+      "+test=clk_reset",
+      "+test=pclk_reset"
     ]
   },
   "spec": "doc/interface.rst",

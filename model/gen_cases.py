@@ -1,0 +1,1455 @@
+#!/usr/bin/env python3
+"""Writes the testbench vectors in tests/cases from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tla_model as m  # noqa: E402
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# Word addresses in a case file, 256-bit words
+HEADER_BASE = 0x0000
+CMD_BASE = 0x0010
+CMD_MAX = 0x0FF0
+RDO_BASE = 0x1000
+RDO_MAX = 0x2000
+DESC_BASE = 0x3000
+DESC_MAX = 0x2000
+EVT_BASE = 0xB000
+EVT_MAX = 0x1000
+
+# Bench commands
+OP_WAIT = 1
+OP_GATE = 2
+OP_WAIT_ACCEPT = 3
+OP_WAIT_IDLE = 4
+OP_EVT_MODE = 5
+OP_APB_READ = 6
+OP_APB_WRITE = 7
+OP_READOUT = 8
+OP_CHECK_COUNTERS = 9
+OP_CLK_RESET = 10
+OP_PCLK_RESET = 11
+OP_DRAIN_CHECK = 12
+OP_WAIT_READY = 13
+OP_FIGURES = 14
+OP_PHASE = 15
+OP_EXPECT_STALL = 16
+
+READY_HIGH = 0
+READY_LOW = 1
+READY_RANDOM = 2
+
+# APB read flags
+EXPECT_ERROR = 1
+ERROR_ALLOWED = 2
+
+# Reset flags
+ACCESS_IN_FLIGHT = 1
+READS_IN_RESET = 2
+WRITE_IN_FLIGHT = 2
+TEST_MODE = 4
+RESET_WRITE = 8
+NO_FIRST_ACCESS = 16
+
+# Readout flags
+READ_BACK_COMMAND = 1
+
+MASK_RDO_CMD = 0x33FF
+MASK_CREDITS = 0xFFFFF
+
+
+class Watch:
+    """Every value that one table entry takes while traffic runs past a readout."""
+
+    def __init__(self, model, command):
+        self.command = command
+        self.values = [candidate(model, command)]
+        self.written = None
+
+    def update(self, model):
+        value = candidate(model, command=self.command)
+        if value != self.values[-1]:
+            self.values.append(value)
+
+
+def candidate(model, command):
+    """Expected RDO_DATA words as (value, mask); an invalid entry is only checked for valid = 0."""
+    value = model.readout(command)
+    if value & 1:
+        return value, (1 << 128) - 1
+    if command & 1:
+        return 0, 1
+    return 0, ((1 << 128) - 1) ^ ((1 << 64) - 2)
+
+
+class Case:
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.rng = random.Random(f"{name}-{seed}")
+        self.model = m.Analyzer()
+        self.links = [[] for _ in range(m.LANES)]
+        self.events = [[] for _ in range(m.LANES)]
+        self.commands = []
+        self.candidates = []
+        self.resets = 0
+        self.owner = {}
+        self.teid_link = {}
+        self.watches = []
+        self.used_keys = set()
+        self.used_flows = set()
+        self.timed = False
+        self.barriers = []
+        self.budget = 20000
+        self.summary = {"events": 0}
+
+    # Identifiers
+
+    def teid(self, lane, bearer_set, tag=None):
+        while True:
+            key_tag = self.rng.getrandbits(22) if tag is None else tag
+            key = (key_tag << 10) | (bearer_set << 2) | lane
+            if key not in self.used_keys:
+                break
+            assert tag is None, "key in use"
+        self.used_keys.add(key)
+        return m.unmix(key)
+
+    def flow_id(self, lane, flow_set, tag=None):
+        while True:
+            flow_tag = self.rng.getrandbits(13) if tag is None else tag
+            flow = m.flow_id_for(flow_set, flow_tag)
+            if (lane, flow) not in self.used_flows:
+                break
+            assert tag is None, "flow in use"
+        self.used_flows.add((lane, flow))
+        return flow
+
+    # Traffic
+
+    def claim(self, resource, link):
+        owner = self.owner.setdefault(resource, link)
+        assert owner == link, f"{self.name}: {resource} used by links {owner} and {link}"
+
+    def send(self, link, desc, gap=0):
+        owner = self.teid_link.setdefault(desc.teid, link)
+        assert owner == link, f"{self.name}: teid {desc.teid:#x} on links {owner} and {link}"
+        lane, bearer_set, _ = m.bearer_index(desc.teid, desc.dir)
+        self.claim((lane, 0, bearer_set), link)
+        if desc.tcp_valid:
+            self.claim((lane, 1, m.flow_index(desc.flow_id)[0]), link)
+        desc.pack()
+        out = self.model.process(desc)
+        index = len(self.links[link])
+        self.links[link].append((desc, gap, self.resets))
+        if out.event:
+            self.events[link].append((out.event, index, self.resets, self.timed))
+            self.summary["events"] += 1
+        for watch in self.watches:
+            watch.update(self.model)
+        return out
+
+    def peek(self, desc):
+        """Outcome of a descriptor without keeping its updates."""
+        lane = self.model.lanes[self.model.lane_of(desc.teid)]
+        _, bearer_set, _ = m.bearer_index(desc.teid, desc.dir)
+        flow_set = m.flow_index(desc.flow_id)[0]
+        bearers = list(lane.bearers[bearer_set])
+        flows = list(lane.flows[flow_set])
+        out = lane.process(desc, self.model.class_en)
+        lane.bearers[bearer_set][:] = bearers
+        lane.flows[flow_set][:] = flows
+        return out
+
+    def pending(self):
+        return [len(descs) for descs in self.links]
+
+    # Commands
+
+    def command(self, op, select=0, a=0, b=0, c=0, d=0, e=0):
+        for value in (a, b, c, d, e):
+            assert 0 <= value < (1 << 32)
+        self.commands.append(op | select << 8 | a << 16 | b << 48 | c << 80 | d << 112 | e << 144)
+
+    def phase(self, number):
+        self.command(OP_PHASE, a=number)
+
+    def gate(self, links=range(m.LANES)):
+        for link in links:
+            self.command(OP_GATE, select=link, a=len(self.links[link]))
+
+    def wait(self, cycles):
+        self.command(OP_WAIT, a=cycles)
+        self.budget += cycles
+
+    def wait_accept(self, link, count):
+        self.command(OP_WAIT_ACCEPT, select=link, a=count)
+
+    def wait_idle(self, quiet=40):
+        self.command(OP_WAIT_IDLE, a=quiet)
+        self.budget += 400
+
+    def sync(self, quiet=40):
+        self.gate()
+        self.wait_idle(quiet)
+
+    def evt_mode(self, mode, permille=500):
+        self.command(OP_EVT_MODE, select=mode, a=permille)
+
+    def apb_read(self, address, expect=0, mask=0xFFFFFFFF, flags=0):
+        self.command(OP_APB_READ, a=address, b=expect, c=mask, d=flags)
+        self.budget += 80
+
+    def apb_write(self, address, data, flags=0):
+        self.command(OP_APB_WRITE, a=address, b=data, d=flags)
+        self.budget += 80
+
+    def add_candidates(self, values):
+        start = len(self.candidates)
+        self.candidates.extend(values)
+        return start, len(values)
+
+    def readout(self, lane, table, way, index, flags=0):
+        command = m.readout_command(lane, table, way, index)
+        start, count = self.add_candidates([candidate(self.model, command)])
+        self.command(OP_READOUT, a=command, b=start, c=count, d=flags)
+        self.budget += 500
+
+    def watch(self, lane, table, way, index):
+        watch = Watch(self.model, m.readout_command(lane, table, way, index))
+        self.watches.append(watch)
+        return watch
+
+    def readout_watched(self, watch, flags=0):
+        if watch.written is None or watch.written[1] != len(watch.values):
+            watch.written = self.add_candidates(watch.values)
+        start, count = watch.written
+        self.command(OP_READOUT, a=watch.command, b=start, c=count, d=flags)
+        self.budget += 500
+
+    def close_watch(self, watch):
+        self.watches.remove(watch)
+
+    def readout_all(self, entries, limit=None):
+        entries = sorted(entries)
+        if limit is not None and len(entries) > limit:
+            entries = sorted(self.rng.sample(entries, limit))
+        for lane, table, way, index in entries:
+            self.readout(lane, table, way, index)
+
+    def check_counters(self):
+        self.command(OP_CHECK_COUNTERS)
+        self.budget += 800
+
+    def set_class_en(self, value):
+        self.apb_write(m.REG_CLASS_EN, value)
+        self.model.class_en = value
+        self.barriers.append((self.pending(), "class_en", value))
+
+    def wait_ready(self):
+        self.command(OP_WAIT_READY)
+        self.budget += 3000
+
+    def clk_reset(self, low_cycles, flags=0, address=m.REG_DESC_COUNT, data=0):
+        self.command(OP_CLK_RESET, a=low_cycles, b=flags, c=address, d=data)
+        self.barriers.append((self.pending(), "reset", None))
+        self.model.reset()
+        self.resets += 1
+        self.owner = {}
+        self.budget += low_cycles + 3000
+
+    def pclk_reset(self, low_pclk, delay, flags=0, address=0, data=0):
+        self.command(OP_PCLK_RESET, a=low_pclk, b=delay, c=flags, d=address, e=data)
+        self.budget += 20 * low_pclk + delay + 100
+
+    def expect_stall(self):
+        self.command(OP_EXPECT_STALL)
+
+    def drain_check(self, count):
+        self.command(OP_DRAIN_CHECK, a=count)
+
+    def figures(self, skip, window):
+        self.command(OP_FIGURES, a=skip, b=window)
+
+    def start(self):
+        self.wait_ready()
+        self.apb_read(m.REG_STATUS, 1, 1)
+
+    def check_order_free(self):
+        """Replays the links one after another between barriers: events and tables must not change."""
+        model = m.Analyzer()
+        events = [[] for _ in range(m.LANES)]
+        position = [0] * m.LANES
+        for lengths, kind, value in self.barriers + [(self.pending(), "end", None)]:
+            for link in reversed(range(m.LANES)):
+                for index in range(position[link], lengths[link]):
+                    out = model.process(self.links[link][index][0])
+                    if out.event:
+                        events[link].append((out.event, index))
+                position[link] = lengths[link]
+            if kind == "class_en":
+                model.class_en = value
+            elif kind == "reset":
+                model.reset()
+        for link in range(m.LANES):
+            assert events[link] == [(event, index) for event, index, _, _ in self.events[link]], (self.name, link)
+        for ours, theirs in zip(model.lanes, self.model.lanes):
+            assert ours.bearers == theirs.bearers and ours.flows == theirs.flows, self.name
+
+    # Output
+
+    def write(self):
+        self.check_order_free()
+        assert len(self.commands) <= CMD_MAX, (self.name, len(self.commands))
+        assert len(self.candidates) <= RDO_MAX, (self.name, len(self.candidates))
+        for link in range(m.LANES):
+            assert len(self.links[link]) <= DESC_MAX, (self.name, link)
+            assert len(self.events[link]) <= EVT_MAX, (self.name, link)
+        assert not self.watches, self.name
+
+        total_desc = sum(len(descs) for descs in self.links)
+        cycles = self.budget + 3 * total_desc
+        header = [
+            len(self.commands) | len(self.candidates) << 32 | cycles << 64,
+            sum(len(descs) << (32 * link) for link, descs in enumerate(self.links)),
+            sum(len(events) << (32 * link) for link, events in enumerate(self.events)),
+        ]
+        lines = ["// Written by model/gen_cases.py, do not edit: run make vectors"]
+        lines.append(f"// {self.name}: {total_desc} descriptors, {self.summary['events']} events, "
+                     f"{len(self.commands)} commands, {len(self.candidates)} readout values")
+
+        def section(base, words):
+            if words:
+                lines.append(f"@{base:04x}")
+                lines.extend(f"{word:064x}" for word in words)
+
+        section(HEADER_BASE, header)
+        section(CMD_BASE, self.commands)
+        section(RDO_BASE, [value | mask << 128 for value, mask in self.candidates])
+        for link in range(m.LANES):
+            section(DESC_BASE + link * DESC_MAX,
+                    [desc.pack() | gap << 192 | resets << 208 for desc, gap, resets in self.links[link]])
+            section(EVT_BASE + link * EVT_MAX,
+                    [event.pack() | index << 64 | resets << 96 | int(timed) << 104
+                     for event, index, resets, timed in self.events[link]])
+        path = os.path.join(CASES, f"{self.name}.hex")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        return path
+
+
+class Tunnel:
+    """One tunnel direction as the probe sees it, with its inner TCP flows."""
+
+    def __init__(self, case, link, lane, bearer_set, direction=None, gtp_s=True, tag=None, teid=None):
+        rng = case.rng
+        self.case = case
+        self.link = link
+        self.lane = lane
+        self.teid = case.teid(lane, bearer_set, tag) if teid is None else teid
+        self.dir = rng.getrandbits(1) if direction is None else direction
+        self.gtp_s = gtp_s
+        self.next_gtp = rng.getrandbits(16)
+        self.flows = []
+
+    def add_flow(self, flow_set, tag=None, isn=None):
+        flow = TcpFlow(self, self.case.flow_id(self.lane, flow_set, tag), isn)
+        self.flows.append(flow)
+        return flow
+
+    def take_gtp(self, skip=0):
+        seq = (self.next_gtp + skip) & m.MASK16
+        self.next_gtp = (seq + 1) & m.MASK16
+        return seq
+
+
+class TcpFlow:
+    def __init__(self, tunnel, flow_id, isn=None):
+        rng = tunnel.case.rng
+        self.tunnel = tunnel
+        self.flow_id = flow_id
+        self.next_seq = rng.getrandbits(32) if isn is None else isn
+        self.ack = rng.getrandbits(32)
+        self.sent = []
+        self.lost = []
+
+    def segment(self, length, flags=m.ACK | m.PSH, lose=False):
+        seq = self.next_seq
+        span = length + (1 if flags & m.SYN else 0) + (1 if flags & m.FIN else 0)
+        self.next_seq = (seq + span) & m.MASK32
+        record = (seq, length, flags)
+        if lose:
+            self.lost.append(record)
+        else:
+            self.sent.append(record)
+            del self.sent[:-32]
+        return record
+
+
+class Clock:
+    """Capture timestamps of one link."""
+
+    def __init__(self, rng, step):
+        self.rng = rng
+        self.step = step
+        self.time = rng.getrandbits(32)
+
+    def __call__(self):
+        self.time = (self.time + self.rng.randint(1, self.step)) & m.MASK32
+        return self.time
+
+
+def packet(tunnel, time, gtp=None, flow=None, record=None, ack=None, flags=None, reserved=0):
+    """Descriptor for tunnel; gtp is a sequence number, None for gtp_s = 0."""
+    desc = m.Descriptor(teid=tunnel.teid, dir=tunnel.dir, timestamp=time, reserved=reserved)
+    if gtp is not None:
+        desc.gtp_seq = gtp
+        desc.gtp_s = 1
+    if flow is not None:
+        seq, length, record_flags = record
+        desc.tcp_valid = 1
+        desc.flow_id = flow.flow_id
+        desc.tcp_seq = seq
+        desc.tcp_len = length
+        desc.tcp_flags = record_flags if flags is None else flags
+        desc.tcp_ack = flow.ack if ack is None else ack
+        # ACK is only left out of a SYN, so that duplicate acknowledgements stay unambiguous
+        assert desc.tcp_flags & (m.ACK | m.SYN)
+    return desc
+
+
+def next_gtp(tunnel):
+    return tunnel.take_gtp() if tunnel.gtp_s else None
+
+
+# Traffic mixes
+
+
+def quiet_packet(case, tunnel, time, rng, pure_ack_share=1 / 3):
+    """An ordinary packet that raises no event: data, pure ACK or non-TCP."""
+    choice = rng.random()
+    flow = rng.choice(tunnel.flows) if tunnel.flows else None
+    gtp = tunnel.next_gtp if tunnel.gtp_s else None
+    candidates = []
+    if flow is not None:
+        if choice < pure_ack_share:
+            duplicate = rng.random() < 0.1
+            ack = flow.ack if duplicate else (flow.ack + rng.randint(1, 3000)) & m.MASK32
+            candidates.append(("ack", flow, (flow.next_seq, 0, m.ACK), ack))
+        elif choice < 0.96:
+            if flow.lost and rng.random() < 0.2:
+                candidates.append(("fill", flow, flow.lost[0], None))
+            length = rng.choice((1460, 1460, 1400, 536, rng.randint(1, 1460)))
+            candidates.append(("data", flow, None, length))
+        candidates.append(("ack", flow, (flow.next_seq, 0, m.ACK), flow.ack))
+    candidates.insert(0 if choice >= 0.96 else len(candidates), ("none", None, None, None))
+
+    for kind, flow, record, extra in candidates:
+        if kind == "data":
+            record = (flow.next_seq, extra, m.ACK | m.PSH)
+            desc = packet(tunnel, time, gtp, flow, record)
+        elif kind == "ack":
+            desc = packet(tunnel, time, gtp, flow, record, ack=extra)
+        elif kind == "fill":
+            desc = packet(tunnel, time, gtp, flow, record)
+        else:
+            desc = packet(tunnel, time, gtp)
+        if case.peek(desc).event is not None:
+            if kind == "fill":
+                flow.lost.pop(0)
+            continue
+        if tunnel.gtp_s:
+            tunnel.take_gtp()
+        if kind == "data":
+            flow.segment(extra)
+        elif kind == "ack":
+            flow.ack = extra
+        elif kind == "fill":
+            flow.lost.pop(0)
+            flow.sent.append(record)
+        return desc
+    raise AssertionError("no quiet packet")
+
+
+def loss_packet(case, tunnel, time, rng):
+    """A packet that shows loss: a transport gap, a hole or an after-tap retransmit."""
+    flow = rng.choice(tunnel.flows) if tunnel.flows else None
+    kind = rng.choice(("gap", "hole", "retransmit")) if flow else "gap"
+    if kind == "gap" and tunnel.gtp_s:
+        gtp = tunnel.take_gtp(skip=rng.randint(1, 3))
+        if flow is None:
+            return packet(tunnel, time, gtp)
+        record = flow.segment(rng.choice((1460, 1200)))
+        return packet(tunnel, time, gtp, flow, record)
+    if flow is None:
+        return packet(tunnel, time, next_gtp(tunnel))
+    if kind == "hole" or not flow.sent:
+        for _ in range(rng.randint(1, 3)):
+            flow.segment(1460, lose=True)
+        record = flow.segment(1460)
+        return packet(tunnel, time, next_gtp(tunnel), flow, record)
+    record = rng.choice(flow.sent[-8:])
+    return packet(tunnel, time, next_gtp(tunnel), flow, record)
+
+
+def wild_packet(case, tunnel, time, rng):
+    """Any packet at all, for random traffic."""
+    gtp = None
+    if tunnel.gtp_s or rng.random() < 0.05:
+        r = rng.random()
+        if r < 0.05:
+            gtp = tunnel.take_gtp(skip=rng.randint(1, 4))
+        elif r < 0.06:
+            gtp = tunnel.take_gtp(skip=rng.choice((200, 9000, 32766)))
+        elif r < 0.09:
+            gtp = (tunnel.next_gtp - 1) & m.MASK16
+        elif r < 0.12:
+            gtp = (tunnel.next_gtp - rng.randint(2, 40)) & m.MASK16
+        elif r < 0.13:
+            gtp = (tunnel.next_gtp + rng.randint(32768, 65535)) & m.MASK16
+        else:
+            gtp = tunnel.take_gtp()
+    if rng.random() < 0.05 and tunnel.gtp_s:
+        gtp = None
+    reserved = rng.getrandbits(1)
+    if not tunnel.flows or rng.random() < 0.06:
+        return packet(tunnel, time, gtp, reserved=reserved)
+
+    flow = rng.choice(tunnel.flows)
+    r = rng.random()
+    ack = flow.ack
+    if rng.random() < 0.6:
+        ack = (flow.ack + rng.randint(0, 4000)) & m.MASK32
+    elif rng.random() < 0.1:
+        ack = (flow.ack - rng.randint(1, 4000)) & m.MASK32
+    flow.ack = ack if m.ahead32(ack, flow.ack) else flow.ack
+    if r < 0.35:
+        record = flow.segment(rng.choice((1460, 1000, 536, rng.randint(1, 1460))))
+    elif r < 0.55:
+        record = (flow.next_seq, 0, m.ACK)
+    elif r < 0.62:
+        for _ in range(rng.randint(1, 4)):
+            flow.segment(rng.choice((1460, 700)), lose=True)
+        record = flow.segment(1460)
+    elif r < 0.64:
+        # a hole larger than the 16-bit size field
+        for _ in range(rng.randint(45, 90)):
+            flow.segment(1460, lose=True)
+        record = flow.segment(1460)
+    elif r < 0.72 and flow.lost:
+        seq, length, flags = flow.lost.pop(rng.randrange(len(flow.lost)))
+        if rng.random() < 0.3 and length > 2:
+            part = rng.randint(1, length - 1)
+            flow.lost.append(((seq + part) & m.MASK32, length - part, flags))
+            length = part
+        record = (seq, length, flags)
+    elif r < 0.8 and flow.sent:
+        record = rng.choice(flow.sent)
+    elif r < 0.84 and flow.sent:
+        seq, length, flags = flow.sent[-1]
+        record = ((seq + length // 2) & m.MASK32, length, flags)
+        flow.next_seq = (record[0] + length) & m.MASK32
+    elif r < 0.87:
+        record = flow.segment(rng.randint(0, 300), flags=m.ACK | m.FIN)
+    elif r < 0.89:
+        flow.next_seq = rng.getrandbits(32)
+        record = flow.segment(0, flags=m.SYN | (m.ACK if rng.random() < 0.5 else 0))
+    elif r < 0.91:
+        record = (flow.next_seq, 0, m.ACK | m.RST)
+    elif r < 0.95:
+        record = (rng.choice((flow.next_seq, (flow.next_seq - 1) & m.MASK32)), 0,
+                  rng.choice((m.ACK, m.ACK | m.FIN)))
+    else:
+        record = ((flow.next_seq + rng.randint(-3000, 3000)) & m.MASK32, rng.randint(0, 1460),
+                  m.ACK | rng.getrandbits(3) << 5)
+    return packet(tunnel, time, gtp, flow, record, ack=ack, reserved=reserved)
+
+
+def setup_tunnels(case, link, lane, count, bearer_sets, flow_sets, flows_per_tunnel, gtp_s_share=1.0):
+    rng = case.rng
+    tunnels = []
+    for number in range(count):
+        tunnel = Tunnel(case, link, lane, bearer_sets[number % len(bearer_sets)],
+                        gtp_s=rng.random() < gtp_s_share)
+        for flow_number in range(flows_per_tunnel):
+            tunnel.add_flow(flow_sets[(number * flows_per_tunnel + flow_number) % len(flow_sets)])
+        tunnels.append(tunnel)
+    return tunnels
+
+
+def link_sets(link, count, rng, total=64):
+    """Set numbers of one link: the low two bits are the link."""
+    return [4 * j + link for j in rng.sample(range(total), count)]
+
+
+def touched(case, links=range(m.LANES), since=None):
+    """Every way of every set that the given links have used, as readout selectors."""
+    entries = set()
+    for link in links:
+        for desc, _, resets in case.links[link][since[link] if since else 0:]:
+            if resets != case.resets:
+                continue
+            lane, bearer_set, _ = m.bearer_index(desc.teid, desc.dir)
+            for way in range(m.WAYS):
+                entries.add((lane, 0, way, bearer_set))
+                if desc.tcp_valid:
+                    entries.add((lane, 1, way, m.flow_index(desc.flow_id)[0]))
+    return entries
+
+
+def check_idle_state(case):
+    case.apb_read(m.REG_CREDITS, m.CREDITS_IDLE, MASK_CREDITS)
+    case.check_counters()
+
+
+# Cases
+
+
+def workload():
+    """All four links every cycle, each cycle's descriptors in four different lanes."""
+    case = Case("workload")
+    rng = case.rng
+    case.start()
+
+    tunnels = {}
+    for link in range(m.LANES):
+        for lane in range(m.LANES):
+            bearer_sets = link_sets(link, 16, rng)
+            flow_sets = [4 * j + link for j in range(32)]
+            pool = setup_tunnels(case, link, lane, 16, bearer_sets, [0], 0, gtp_s_share=0.9)
+            for number, tunnel in enumerate(pool):
+                tunnel.add_flow(flow_sets[2 * number])
+                tunnel.add_flow(flow_sets[2 * number + 1])
+            tunnels[link, lane] = pool
+
+    clocks = [Clock(rng, 2000) for _ in range(m.LANES)]
+    slots = 64 + 4096 + 240
+    case.timed = True
+    for slot in range(slots):
+        loss_link = (slot // 8) % m.LANES if slot % 8 == 0 and slot >= 16 else None
+        for link in range(m.LANES):
+            lane = (link + slot) % m.LANES
+            tunnel = rng.choice(tunnels[link, lane])
+            time = clocks[link]()
+            if link == loss_link and rng.random() < 0.7:
+                desc = loss_packet(case, tunnel, time, rng)
+            elif rng.random() < 0.01 and tunnel.gtp_s and tunnel.flows and tunnel.flows[0].sent:
+                # a duplicated GTP-U packet
+                flow = tunnel.flows[0]
+                desc = packet(tunnel, time, (tunnel.next_gtp - 1) & m.MASK16, flow, flow.sent[-1])
+                if case.peek(desc).event is not None:
+                    desc = quiet_packet(case, tunnel, time, rng)
+            else:
+                desc = quiet_packet(case, tunnel, time, rng)
+            out = case.send(link, desc)
+            assert out.event is None or link == loss_link
+    case.timed = False
+
+    case.evt_mode(READY_HIGH)
+    case.gate()
+    case.wait_idle()
+    case.figures(64, 4096)
+    check_idle_state(case)
+    for lane in range(m.LANES):
+        pool = tunnels[lane, lane]
+        _, bearer_set, _ = m.bearer_index(pool[0].teid, pool[0].dir)
+        flow_set = m.flow_index(pool[0].flows[0].flow_id)[0]
+        case.readout(lane, 0, 0, bearer_set)
+        case.readout(lane, 1, 0, flow_set)
+    return case
+
+
+def random_traffic(seed):
+    """Random traffic on small pools of tunnels and flows, with random evt_ready."""
+    case = Case("random", seed)
+    case.name = f"random_{seed}"
+    rng = case.rng
+    case.start()
+    heavy = seed % 2 == 0
+
+    pools = []
+    for link in range(m.LANES):
+        pool = []
+        for lane in range(m.LANES):
+            bearer_sets = link_sets(link, 2 if heavy else 4, rng)
+            flow_sets = [4 * j + link for j in rng.sample(range(32), 2 if heavy else 5)]
+            pool += setup_tunnels(case, link, lane, 5 if heavy else 6, bearer_sets, flow_sets,
+                                  rng.randint(1, 3), gtp_s_share=0.85)
+        pools.append(pool)
+    clocks = [Clock(rng, 1 << 19) for _ in range(m.LANES)]
+
+    phases = 4
+    per_phase = 300 if heavy else 260
+    for number in range(phases):
+        case.phase(number + 1)
+        if number:
+            case.set_class_en(rng.choice((0xF, 0xF, 0x7, 0xA, 0x5, 0x0, 0xE)))
+        for link in range(m.LANES):
+            favourite = rng.choice(pools[link])
+            for _ in range(per_phase):
+                tunnel = favourite if heavy and rng.random() < 0.4 else rng.choice(pools[link])
+                r = rng.random()
+                gap = 0 if r < 0.7 else rng.randint(1, 4) if r < 0.95 else rng.randint(10, 60)
+                case.send(link, wild_packet(case, tunnel, clocks[link](), rng), gap)
+        case.evt_mode(READY_RANDOM, rng.choice((150, 400, 700, 950)) if heavy else rng.choice((500, 800, 950)))
+        case.sync()
+        check_idle_state(case)
+        entries = sorted(touched(case))
+        case.readout_all(rng.sample(entries, min(len(entries), 10)))
+    case.set_class_en(0xF)
+    return case
+
+
+def hazards():
+    """Back-to-back requests on one key, one set, and allocation and eviction races."""
+    case = Case("hazard")
+    rng = case.rng
+    case.start()
+    case.evt_mode(READY_HIGH)
+
+    def patterns(link, lane, clock):
+        sets = link_sets(link, 6, rng)
+        flow_sets = [4 * j + link for j in rng.sample(range(32), 3)]
+        same = [Tunnel(case, link, lane, sets[0]) for _ in range(3)]
+        for tunnel in same:
+            tunnel.add_flow(flow_sets[0])
+            tunnel.add_flow(flow_sets[1])
+        other = Tunnel(case, link, lane, sets[1])
+        other.add_flow(flow_sets[2])
+        a, b, c = same
+
+        def data(tunnel, flow_number=0, skip=0, lose=0, gap=0):
+            flow = tunnel.flows[flow_number]
+            for _ in range(lose):
+                flow.segment(1000, lose=True)
+            record = flow.segment(1000)
+            case.send(link, packet(tunnel, clock(), tunnel.take_gtp(skip), flow, record), gap)
+
+        # one key back to back: in order, gaps, holes, a duplicate
+        for _ in range(6):
+            data(a)
+        for step in range(6):
+            data(a, skip=step % 2)
+        for step in range(6):
+            data(a, flow_number=step % 2, lose=step % 3)
+        flow = a.flows[0]
+        case.send(link, packet(a, clock(), (a.next_gtp - 1) & m.MASK16, flow, flow.sent[-1]))
+        for record in list(flow.lost):
+            case.send(link, packet(a, clock(), a.take_gtp(), flow, record))
+        flow.lost.clear()
+        case.send(link, packet(a, clock(), a.take_gtp(), flow, flow.sent[-2]))
+
+        # the same key again after 1 to 6 others of the same set
+        for distance in range(1, 7):
+            data(a, skip=1)
+            for step in range(distance - 1):
+                data(b if step % 2 else other, lose=step % 2)
+            data(a, lose=1)
+
+        # two new keys of one set back to back, then a third that evicts
+        fresh = [Tunnel(case, link, lane, sets[2]) for _ in range(4)]
+        for tunnel in fresh:
+            tunnel.add_flow(flow_sets[2])
+        for tunnel in fresh[:3]:
+            data(tunnel)
+        data(fresh[3])
+        data(fresh[0], skip=2)
+        data(fresh[1], skip=2)
+
+        # three keys of one set in turn, each evicting the oldest
+        ring = [Tunnel(case, link, lane, sets[3]) for _ in range(3)]
+        for tunnel in ring:
+            tunnel.add_flow(flow_sets[0])
+        for step in range(18):
+            data(ring[step % 3], skip=step % 2)
+
+        # flows of one set in turn, in two tunnels
+        for step in range(12):
+            tunnel = a if step % 2 else b
+            data(tunnel, flow_number=(step // 2) % 2, lose=(step // 3) % 2)
+
+        # gap on one flow, then holes on the other flow right behind it
+        data(b, flow_number=0, skip=1)
+        data(b, flow_number=1, lose=1)
+        data(b, flow_number=1, lose=1)
+        data(b, flow_number=0, lose=2)
+
+        # duplicate acknowledgements and FIN back to back
+        flow = c.flows[0]
+        for step in range(5):
+            record = (flow.next_seq, 0, m.ACK)
+            case.send(link, packet(c, clock(), c.take_gtp(), flow, record, ack=flow.ack))
+        record = flow.segment(10, flags=m.ACK | m.FIN)
+        case.send(link, packet(c, clock(), c.take_gtp(), flow, record))
+        case.send(link, packet(c, clock(), c.take_gtp(), flow, record))
+
+        # random bursts on three keys and three flow sets
+        for _ in range(150):
+            tunnel = rng.choice(same)
+            case.send(link, wild_packet(case, tunnel, clock(), rng))
+
+    # Each link in its own lane, all links in lane 0, then two links for each of two lanes
+    for number, lane_of_link in enumerate(([0, 1, 2, 3], [0, 0, 0, 0], [2, 2, 1, 1])):
+        case.phase(number + 1)
+        since = case.pending()
+        for link in range(m.LANES):
+            clock = Clock(rng, rng.choice((1 << 16, 1 << 20, 1 << 21)))
+            patterns(link, lane_of_link[link], clock)
+        case.sync()
+        check_idle_state(case)
+        case.readout_all(touched(case, since=since), limit=40)
+
+    # Flow entries read while their set is being evicted
+    case.phase(4)
+    link, lane = 1, 3
+    flow_set = 4 * 7 + link
+    bearer_set = 4 * 9 + link
+    tunnels = [Tunnel(case, link, lane, bearer_set) for _ in range(3)]
+    flows = [tunnel.add_flow(flow_set) for tunnel in tunnels for _ in range(2)]
+    clock = Clock(rng, 1 << 20)
+    for round_number in range(2):
+        watches = [case.watch(lane, 1, way, flow_set) for way in range(m.WAYS)]
+        watches += [case.watch(lane, 0, way, bearer_set) for way in range(m.WAYS)]
+        for step in range(1200):
+            flow = flows[step % len(flows)] if round_number != 1 else rng.choice(flows)
+            tunnel = flow.tunnel
+            record = flow.segment(rng.choice((1000, 0)))
+            case.send(link, packet(tunnel, clock(), tunnel.take_gtp(), flow, record))
+        case.gate()
+        for watch in watches[:2] * 2 + watches[2:]:
+            case.readout_watched(watch)
+        for watch in watches:
+            case.close_watch(watch)
+        case.wait_idle()
+    check_idle_state(case)
+    case.readout_all(touched(case, links=[link]), limit=12)
+    return case
+
+
+def directed():
+    """The review's cases and the special cases of the processing rules, then the APB map."""
+    case = Case("directed")
+    rng = case.rng
+    case.start()
+    case.evt_mode(READY_HIGH)
+
+    # Register map at reset
+    case.phase(1)
+    case.apb_read(m.REG_ID, m.ID_VALUE)
+    case.apb_read(m.REG_ID | 3, m.ID_VALUE)
+    case.apb_read(m.REG_CLASS_EN, 0xF, 0xF)
+    case.apb_read(m.REG_CREDITS, m.CREDITS_IDLE, MASK_CREDITS)
+    for number in range(4):
+        case.apb_read(m.REG_EVT_COUNT + 4 * number, 0)
+        case.apb_read(m.REG_DESC_COUNT + 4 * number, 0)
+    for address in (0x024, 0x028, 0x03C, 0x050, 0x05C, 0x070, 0x100, 0x7FC, 0xFFC):
+        case.apb_read(address, flags=EXPECT_ERROR)
+        case.apb_write(address, 0xFFFFFFFF, flags=EXPECT_ERROR)
+    for address in (m.REG_ID, m.REG_STATUS, m.REG_CREDITS, m.REG_RDO_DATA, m.REG_RDO_DATA + 12,
+                    m.REG_EVT_COUNT, m.REG_DESC_COUNT + 12):
+        case.apb_write(address, 0x5A5A5A5A, flags=EXPECT_ERROR)
+    case.apb_read(m.REG_ID, m.ID_VALUE)
+    case.apb_read(m.REG_STATUS, 1, 1)
+    case.apb_read(m.REG_CREDITS, m.CREDITS_IDLE, MASK_CREDITS)
+    case.apb_read(m.REG_DESC_COUNT + 12, 0)
+    case.set_class_en(0x5)
+    case.apb_read(m.REG_CLASS_EN | 2, 0x5, 0xF)
+    case.set_class_en(0xF)
+    case.apb_write(m.REG_RDO_CMD, 0x31FE)
+    case.apb_read(m.REG_RDO_CMD, 0x31FE, MASK_RDO_CMD)
+    case.readout(2, 0, 1, 0x7F, flags=READ_BACK_COMMAND)
+    case.readout(3, 1, 1, 0x55, flags=READ_BACK_COMMAND)
+
+    clocks = [Clock(rng, 1 << 12) for _ in range(m.LANES)]
+    flow_sets = {link: [4 * j + link for j in range(32)] for link in range(m.LANES)}
+    set_number = {link: 0 for link in range(m.LANES)}
+
+    def tunnel(link, lane, direction=0, flows=2, gtp_s=True, tag=None):
+        number = set_number[link]
+        set_number[link] += 1
+        made = Tunnel(case, link, lane, 4 * number + link, direction, gtp_s, tag)
+        for flow_number in range(flows):
+            made.add_flow(flow_sets[link][(2 * number + flow_number) % 32], isn=0)
+        return made
+
+    def send(link, made, gtp, flow=None, seq=0, length=0, flags=m.ACK | m.PSH, ack=0, time=None):
+        desc = packet(made, clocks[link]() if time is None else time, gtp,
+                      made.flows[flow] if flow is not None else None, (seq, length, flags), ack=ack)
+        return case.send(link, desc)
+
+    def finish(since):
+        case.sync()
+        case.readout_all(touched(case, since=since))
+
+    # Hand-worked cases, one link each
+    case.phase(2)
+    since = case.pending()
+
+    # Segment lost before the tap, then its fill
+    t = tunnel(0, 1, direction=1)
+    send(0, t, 10, 0, 0, 1000)
+    send(0, t, 11, 0, 2000, 1000)
+    send(0, t, 12, 0, 1000, 1000)
+    send(0, t, 13, 0, 3000, 1000)
+
+    # No GTP-U sequence numbers, then a late start at 5000
+    t = tunnel(1, 2, direction=0)
+    send(1, t, None, 0, 0, 1000)
+    send(1, t, None, 0, 5000, 1000)
+    send(1, t, None, 0, 9000, 1000)
+    send(1, t, None, 1, 0, 100)
+    t = tunnel(1, 2, direction=1)
+    send(1, t, None)
+    send(1, t, 5000)
+    send(1, t, 5001)
+
+    # GTP-U 12 on flow G, 11 and 13 on flow F
+    t = tunnel(2, 3)
+    send(2, t, 9, 0, 0, 1000)
+    send(2, t, 10, 1, 70000, 500)
+    send(2, t, 12, 1, 70500, 500)
+    send(2, t, 11, 0, 1000, 1000)
+    send(2, t, 13, 0, 2000, 1000)
+    send(2, t, 14, 0, 4000, 1000)
+
+    # F1 and F2 share a bearer and GTP-U 101 is lost
+    t = tunnel(3, 0)
+    send(3, t, 99, 0, 0, 1000)
+    send(3, t, 100, 1, 0, 1000)
+    send(3, t, 102, 1, 1000, 1000)
+    send(3, t, 103, 0, 2000, 1000)
+    send(3, t, 104, 0, 4000, 1000)
+    finish(since)
+
+    case.phase(3)
+    since = case.pending()
+
+    # 501 before 500, a duplicate, a pure ACK and a FIN behind, a real retransmit
+    t = tunnel(0, 2, direction=1)
+    send(0, t, 499, 0, 800, 1000, ack=5)
+    send(0, t, 501, 0, 2800, 1000, ack=5)
+    send(0, t, 500, 0, 1800, 1000, ack=5)
+    send(0, t, 500, 0, 1800, 1000, ack=5)
+    send(0, t, 502, 0, 1800, 0, flags=m.ACK, ack=9)
+    send(0, t, 503, 0, 1800, 0, flags=m.ACK | m.FIN, ack=9)
+    send(0, t, 504, 0, 1800, 1000, ack=9)
+    send(0, t, 505, 0, 800, 1000, ack=9)
+
+    # 48 segments of 1460 bytes lost, uplink and downlink
+    for direction in (0, 1):
+        t = tunnel(1, 3 - direction, direction=direction)
+        send(1, t, 1, 0, 0, 1460)
+        send(1, t, 2, 0, 49 * 1460, 1460)
+        send(1, t, 3, 0, 1460, 1460)
+
+    # Sequence numbers that wrap
+    t = tunnel(2, 0)
+    send(2, t, 0xFFFE, 0, 0xFFFFFF00, 0x100)
+    send(2, t, 0xFFFF, 0, 0, 0x10)
+    send(2, t, 0, 0, 0x20, 0x10)
+    send(2, t, 1, 0, 0xFFFFFFF0, 0x10)
+    send(2, t, 2, 0, 0x10, 0x10)
+
+    # Holes filled in pieces, a new hole over an old one, an overlap
+    t = tunnel(3, 1)
+    send(3, t, 1, 0, 0, 100)
+    send(3, t, 2, 0, 400, 100)
+    send(3, t, 3, 0, 200, 100)
+    send(3, t, 4, 0, 100, 100)
+    send(3, t, 5, 0, 200, 250)
+    send(3, t, 6, 0, 800, 100)
+    send(3, t, 7, 0, 300, 100)
+    send(3, t, 8, 0, 850, 200)
+    finish(since)
+
+    case.phase(4)
+    since = case.pending()
+
+    # Counters up to saturation
+    t = tunnel(0, 3)
+    send(0, t, 0, 0, 0, 10)
+    for step in range(66):
+        send(0, t, 2 * step + 2, 0, 100 * step + 100, 10)
+    for step in range(66):
+        send(0, t, 132, 1, 0, 0)
+        send(0, t, 100, 1, 0, 0)
+    for step in range(18):
+        send(0, t, 133 + step, 0, 0, 10)
+    for step in range(18):
+        send(0, t, 151 + step, 1, 0, 0, flags=m.ACK, ack=0)
+
+    # Acknowledgements: high_ack only moves forward, with the ACK flag
+    t = tunnel(1, 0)
+    send(1, t, 1, 0, 0, 0, flags=m.SYN, ack=0xFFFFFFF0)
+    send(1, t, 2, 0, 1, 0, flags=m.ACK | m.SYN, ack=0x10)
+    send(1, t, 3, 0, 2, 0, flags=m.ACK, ack=0x8)
+    send(1, t, 4, 0, 2, 5, flags=m.PSH | m.SYN, ack=0x20)
+    for step in range(3):
+        send(1, t, 5 + step, 0, 8, 0, flags=m.ACK, ack=0x10)
+    send(1, t, 8, 0, 8, 4, flags=m.ACK | m.PSH, ack=0x10)
+    send(1, t, 9, 0, 12, 0, flags=m.ACK | m.FIN, ack=0x10)
+    send(1, t, 10, 0, 13, 0, flags=m.ACK | m.RST, ack=0x10)
+
+    # Victims by age, with the 4-bit age wrapping
+    sets = 4 * 40 + 2
+    made = [Tunnel(case, 2, 1, sets, direction=0) for _ in range(3)]
+    for number, time in ((0, 0x00200000), (1, 0x00500000), (2, 0x00600000), (0, 0x01100000),
+                         (1, 0x01100000), (2, 0x01F00000), (0, 0x01F00000)):
+        case.send(2, packet(made[number], time | rng.getrandbits(20), made[number].take_gtp()))
+    same = Tunnel(case, 2, 1, 4 * 41 + 2, direction=0)
+    reverse = Tunnel(case, 2, 1, 4 * 41 + 2, direction=1, teid=same.teid)
+    for number in range(3):
+        case.send(2, packet(same, 0x00A00000, same.take_gtp()))
+        case.send(2, packet(reverse, 0x00A00000, reverse.take_gtp()))
+
+    # Fields at their extremes on every lane
+    for lane in range(m.LANES):
+        t = tunnel(3, lane, direction=lane & 1, tag=0x3FFFFF - lane)
+        send(3, t, 0x8000, 0, 0x7FFFFFFF, 0xFFFF, time=0xFFFFFFFF)
+        send(3, t, 0x8002, 0, 0x7FFFFFFF, 0xFFFF, flags=m.ACK | m.SYN | m.FIN, time=0x000003FF)
+        send(3, t, 0x8003, 0, 0x7FFFFFFF, 0xFFFF, flags=m.ACK | m.SYN | m.FIN, time=0x12345678)
+        send(3, t, 0x8004, 1, 0xFFFFFFFF, 0, flags=m.ACK)
+        send(3, t, 0x8005, 1, 0x0000FFFE, 0, flags=m.ACK)
+    finish(since)
+
+    # Class enables: a disabled class is not sent, the tables still move
+    case.phase(5)
+    for enables in (0x0, 0xE, 0x8, 0x6, 0x9, 0x1):
+        since = case.pending()
+        case.set_class_en(enables)
+        for link in range(m.LANES):
+            t = tunnel(link, (link + enables) % m.LANES, direction=link & 1)
+            send(link, t, 1, 0, 0, 100)
+            send(link, t, 3, 0, 0, 100)
+            send(link, t, 4, 0, 500, 100)
+            send(link, t, 5, 0, 0, 100)
+            send(link, t, 6, 1, 0, 100)
+            send(link, t, 9, 1, 100, 100)
+        finish(since)
+        case.apb_read(m.REG_CLASS_EN, enables, 0xF)
+    case.set_class_en(0xF)
+    check_idle_state(case)
+    return case
+
+
+def credits():
+    """Events on every second descriptor with random evt_ready, credits read at idle points."""
+    case = Case("credits")
+    rng = case.rng
+    case.start()
+
+    pools = []
+    for link in range(m.LANES):
+        pool = []
+        for lane in range(m.LANES):
+            pool += setup_tunnels(case, link, lane, 4, link_sets(link, 4, rng),
+                                  [4 * j + link for j in rng.sample(range(32), 4)], 1)
+        pools.append(pool)
+    clocks = [Clock(rng, 1 << 14) for _ in range(m.LANES)]
+    for link in range(m.LANES):
+        for tunnel in pools[link]:
+            flow = tunnel.flows[0]
+            case.send(link, packet(tunnel, clocks[link](), tunnel.take_gtp(), flow, flow.segment(1000)))
+    case.evt_mode(READY_HIGH)
+    case.sync()
+
+    for number, permille in enumerate((500, 250, 850, 100, 650, 1000)):
+        case.phase(number + 1)
+        for link in range(m.LANES):
+            for step in range(160):
+                tunnel = rng.choice(pools[link])
+                flow = tunnel.flows[0]
+                if step % 2:
+                    if rng.random() < 0.5:
+                        gtp = tunnel.take_gtp(skip=rng.randint(1, 3))
+                        desc = packet(tunnel, clocks[link](), gtp, flow, flow.segment(1000))
+                    else:
+                        desc = packet(tunnel, clocks[link](), tunnel.take_gtp(), flow, flow.sent[-1])
+                else:
+                    desc = packet(tunnel, clocks[link](), tunnel.take_gtp(), flow, flow.segment(1000))
+                out = case.send(link, desc, 0 if number % 2 == 0 else rng.choice((0, 0, 1, 2)))
+                assert (out.event is not None) == bool(step % 2)
+        case.evt_mode(READY_RANDOM, permille)
+        case.sync()
+        check_idle_state(case)
+    return case
+
+
+def readouts():
+    """Readouts of all four lanes with evt_ready held low, and under traffic."""
+    case = Case("readout")
+    rng = case.rng
+    case.start()
+    case.evt_mode(READY_HIGH)
+
+    # Entries that stay put
+    case.phase(1)
+    stable = []
+    for link in range(m.LANES):
+        for lane in range(m.LANES):
+            t = Tunnel(case, link, lane, 4 * (60 + lane) + link)
+            flow = t.add_flow(4 * (28 + lane) + link)
+            clock = Clock(rng, 1 << 18)
+            for _ in range(3):
+                case.send(link, packet(t, clock(), t.take_gtp(), flow, flow.segment(700)))
+            case.send(link, packet(t, clock(), t.take_gtp(skip=1), flow, flow.segment(700, lose=True)))
+            stable.append((lane, 0, 0, 4 * (60 + lane) + link))
+            stable.append((lane, 1, 0, 4 * (28 + lane) + link))
+    case.sync()
+    case.readout_all(stable)
+
+    # Flood with evt_ready low until every credit is gone
+    case.phase(2)
+    case.evt_mode(READY_LOW)
+    flood = []
+    for link in range(m.LANES):
+        pool = []
+        for lane in range(m.LANES):
+            pool += setup_tunnels(case, link, lane, 3, link_sets(link, 3, rng, total=56),
+                                  [4 * j + link for j in rng.sample(range(28), 3)], 1)
+        flood.append(pool)
+    watched = flood[2][0]
+    lane, bearer_set, _ = m.bearer_index(watched.teid, watched.dir)
+    watches = [case.watch(lane, 0, way, bearer_set) for way in range(m.WAYS)]
+    clocks = [Clock(rng, 1 << 10) for _ in range(m.LANES)]
+    for link in range(m.LANES):
+        for step in range(230):
+            tunnel = flood[link][step % len(flood[link])]
+            flow = tunnel.flows[0]
+            desc = packet(tunnel, clocks[link](), tunnel.take_gtp(skip=1 if step >= 12 else 0), flow,
+                          flow.segment(100))
+            case.send(link, desc)
+    case.gate()
+    case.wait(2500)
+    case.expect_stall()
+    rng.shuffle(stable)
+    case.readout_all(stable[:8])
+    for watch in watches:
+        case.readout_watched(watch)
+        case.close_watch(watch)
+    for entry in stable[8:]:
+        case.readout(*entry)
+    case.evt_mode(READY_HIGH)
+    case.wait_idle()
+    check_idle_state(case)
+    case.readout_all(touched(case), limit=24)
+
+    # Readouts while traffic and events run
+    case.phase(3)
+    case.evt_mode(READY_RANDOM, 600)
+    watches = []
+    for link in range(m.LANES):
+        tunnel = flood[link][5]
+        lane, bearer_set, _ = m.bearer_index(tunnel.teid, tunnel.dir)
+        flow_set = m.flow_index(tunnel.flows[0].flow_id)[0]
+        watches.append(case.watch(lane, 0, rng.getrandbits(1), bearer_set))
+        watches.append(case.watch(lane, 1, rng.getrandbits(1), flow_set))
+    for link in range(m.LANES):
+        for step in range(900):
+            tunnel = rng.choice(flood[link])
+            case.send(link, wild_packet(case, tunnel, clocks[link](), rng), rng.choice((0, 0, 0, 1)))
+    case.gate()
+    for number, entry in enumerate(stable):
+        case.readout(*entry)
+        if number % 4 == 3:
+            watch = watches[number // 4]
+            case.readout_watched(watch)
+    for watch in watches:
+        case.close_watch(watch)
+    case.wait_idle()
+    check_idle_state(case)
+    case.readout_all(stable)
+    return case
+
+
+def apb_resets():
+    """presetn alone while a readout is in flight, then an access in the first pclk cycle."""
+    case = Case("apb_reset")
+    rng = case.rng
+    case.start()
+    case.evt_mode(READY_HIGH)
+
+    entries = []
+    for lane in range(m.LANES):
+        link = lane
+        t = Tunnel(case, link, lane, 4 * (60 + lane) + link)
+        flow = t.add_flow(4 * (28 + lane) + link)
+        clock = Clock(rng, 1 << 18)
+        for step in range(5):
+            case.send(link, packet(t, clock(), t.take_gtp(skip=step % 2), flow,
+                                   flow.segment(1000, lose=step == 3)))
+        entries.append((lane, 0, 0, 4 * (60 + lane) + link))
+        entries.append((lane, 1, 0, 4 * (28 + lane) + link))
+    case.sync()
+
+    # Traffic in other sets, so that readouts meet descriptors in the crossbar
+    pools = []
+    for link in range(m.LANES):
+        pool = []
+        for lane in range(m.LANES):
+            pool += setup_tunnels(case, link, lane, 3, link_sets(link, 3, rng, total=56),
+                                  [4 * j + link for j in rng.sample(range(28), 3)], 1)
+        pools.append(pool)
+    clocks = [Clock(rng, 1 << 16) for _ in range(m.LANES)]
+    for link in range(m.LANES):
+        for _ in range(2500):
+            tunnel = rng.choice(pools[link])
+            case.send(link, wild_packet(case, tunnel, clocks[link](), rng), rng.choice((0, 2, 5, 8, 10)))
+    case.evt_mode(READY_RANDOM, 800)
+    case.gate()
+
+    # presetn from the setup edge of a readout onwards, for 1 to 3 pclk cycles
+    trials = [(delay, low) for delay in range(0, 24, 2) for low in (1, 2, 3)]
+    rng.shuffle(trials)
+    for number, (delay, low) in enumerate(trials):
+        case.phase(number + 1)
+        aborted = entries[number % len(entries)]
+        following = entries[(number + 3) % len(entries)]
+        case.pclk_reset(low, delay, ACCESS_IN_FLIGHT | WRITE_IN_FLIGHT, m.REG_RDO_CMD,
+                        m.readout_command(*aborted))
+        if number % 3 == 0:
+            case.apb_read(m.REG_STATUS, 1, 1)
+        elif number % 3 == 1:
+            case.apb_read(m.REG_ID, m.ID_VALUE)
+        case.readout(*following)
+        if number % 4 == 0:
+            case.readout(*aborted)
+
+    case.phase(50)
+    case.pclk_reset(3, 5, 0)
+    case.apb_read(m.REG_ID, m.ID_VALUE)
+    case.pclk_reset(3, 7, ACCESS_IN_FLIGHT, m.REG_CLASS_EN)
+    case.apb_read(m.REG_CLASS_EN, 0xF, 0xF)
+    case.readout(*entries[0])
+    case.wait_idle()
+    check_idle_state(case)
+    return case
+
+
+def stalls():
+    """evt_ready stalls longer than the staging, with more events arriving at the release."""
+    case = Case("stall")
+    rng = case.rng
+    case.start()
+    case.evt_mode(READY_HIGH)
+
+    pools = []
+    for link in range(m.LANES):
+        pool = []
+        for lane in range(m.LANES):
+            pool += setup_tunnels(case, link, lane, 2, link_sets(link, 2, rng),
+                                  [4 * j + link for j in rng.sample(range(32), 2)], 1)
+        pools.append(pool)
+    clocks = [Clock(rng, 1 << 12) for _ in range(m.LANES)]
+    for link in range(m.LANES):
+        for tunnel in pools[link]:
+            flow = tunnel.flows[0]
+            case.send(link, packet(tunnel, clocks[link](), tunnel.take_gtp(), flow, flow.segment(10)))
+    case.sync()
+
+    def events(link, count, lanes=None):
+        for step in range(count):
+            choices = [t for t in pools[link] if lanes is None or t.lane in lanes]
+            tunnel = choices[step % len(choices)]
+            flow = tunnel.flows[0]
+            desc = packet(tunnel, clocks[link](), tunnel.take_gtp(skip=1), flow, flow.segment(10))
+            assert case.send(link, desc).event is not None
+
+    for number, (backlog, arriving, links) in enumerate((
+            (1, 4, [0]), (2, 4, [1]), (3, 6, [2]), (4, 6, [3]), (5, 8, [0, 1]), (6, 8, [2]),
+            (7, 12, [0, 1, 2, 3]), (12, 20, [1, 3]), (40, 40, [0, 1, 2, 3]), (160, 60, [0, 1, 2, 3]),
+            (700, 80, [0, 1, 2, 3]))):
+        case.phase(number + 1)
+        case.evt_mode(READY_LOW)
+        share = backlog // len(links)
+        for position, link in enumerate(links):
+            events(link, share + (1 if position < backlog % len(links) else 0),
+                   lanes=[link] if backlog < 40 else None)
+        case.gate()
+        case.wait(150 if backlog < 600 else 3000)
+        if backlog > 600:
+            case.expect_stall()
+
+        # Release, and new events on the same links in the same cycle
+        for position, link in enumerate(links):
+            events(link, arriving // len(links), lanes=[link] if backlog < 40 else None)
+        case.evt_mode(READY_HIGH)
+        case.drain_check(min(backlog, 500))
+        case.gate()
+        case.wait_idle()
+        check_idle_state(case)
+    return case
+
+
+def clk_resets():
+    """rst_n alone in mid-traffic, the first cycles after it, and traffic on an empty table."""
+    case = Case("clk_reset")
+    rng = case.rng
+    case.start()
+    case.set_class_en(0x7)
+
+    pools = []
+    for link in range(m.LANES):
+        pool = []
+        for lane in range(m.LANES):
+            pool += setup_tunnels(case, link, lane, 4, link_sets(link, 4, rng),
+                                  [4 * j + link for j in rng.sample(range(32), 4)], 2)
+        pools.append(pool)
+    clocks = [Clock(rng, 1 << 18) for _ in range(m.LANES)]
+
+    def traffic(count):
+        for link in range(m.LANES):
+            for tunnel in pools[link]:
+                tunnel.take_gtp(skip=rng.randint(0, 5))
+            for _ in range(count):
+                tunnel = rng.choice(pools[link])
+                case.send(link, wild_packet(case, tunnel, clocks[link](), rng), rng.choice((0, 0, 0, 2)))
+
+    def open_gates_at(position):
+        for link in range(m.LANES):
+            case.commands.insert(position, OP_GATE | link << 8 | len(case.links[link]) << 16)
+
+    # Reset with a register read under way, the links offering from the first cycle after it
+    case.phase(1)
+    traffic(900)
+    before = touched(case)
+    case.evt_mode(READY_RANDOM, 600)
+    case.gate()
+    case.wait_accept(0, 500)
+    reset_at = len(case.commands)
+    case.clk_reset(60, ACCESS_IN_FLIGHT | READS_IN_RESET)
+    case.phase(2)
+    case.wait_ready()
+    case.apb_read(m.REG_CLASS_EN, 0xF, 0xF)
+    traffic(700)
+    open_gates_at(reset_at)
+    first = touched(case)
+
+    # Reset with a readout under way, in a lane that traffic keeps busy
+    lane, bearer_set, _ = m.bearer_index(pools[2][0].teid, pools[2][0].dir)
+    case.wait_accept(2, len(case.links[2]) - 300)
+    reset_at = len(case.commands)
+    case.clk_reset(30, ACCESS_IN_FLIGHT | RESET_WRITE, m.REG_RDO_CMD,
+                   m.readout_command(lane, 0, 0, bearer_set))
+    case.phase(3)
+    case.wait_ready()
+    traffic(400)
+    open_gates_at(reset_at)
+    case.wait_idle()
+    check_idle_state(case)
+    after = touched(case)
+    case.readout_all(after, limit=24)
+    gone = sorted((before | first) - after)
+    case.readout_all(rng.sample(gone, min(12, len(gone))))
+
+    # Reset with test_mode taking rst_n straight from the pin, right after a CLASS_EN write and with no
+    # access until the lanes are initialized
+    case.phase(4)
+    case.set_class_en(0x3)
+    case.clk_reset(20, TEST_MODE | NO_FIRST_ACCESS)
+    case.wait(400)
+    case.apb_read(m.REG_CLASS_EN, 0xF, 0xF)
+    case.wait_ready()
+    traffic(200)
+    case.evt_mode(READY_HIGH)
+    case.sync()
+    check_idle_state(case)
+    case.readout_all(rng.sample(sorted(touched(case)), 8))
+    return case
+
+
+def pclk_resets():
+    """presetn alone in mid-traffic: traffic and configuration carry on."""
+    case = Case("pclk_reset")
+    rng = case.rng
+    case.start()
+    case.set_class_en(0xB)
+
+    stable = []
+    for lane in range(m.LANES):
+        link = (lane + 1) % m.LANES
+        t = Tunnel(case, link, lane, 4 * (62 + lane % 2) + link)
+        flow = t.add_flow(4 * (30 + lane % 2) + link)
+        clock = Clock(rng, 1 << 18)
+        for step in range(4):
+            case.send(link, packet(t, clock(), t.take_gtp(skip=step // 3), flow, flow.segment(300)))
+        stable.append((lane, 0, 0, 4 * (62 + lane % 2) + link))
+        stable.append((lane, 1, 0, 4 * (30 + lane % 2) + link))
+    case.sync()
+
+    pools = []
+    for link in range(m.LANES):
+        pool = []
+        for lane in range(m.LANES):
+            pool += setup_tunnels(case, link, lane, 4, link_sets(link, 4, rng, total=60),
+                                  [4 * j + link for j in rng.sample(range(28), 4)], 2)
+        pools.append(pool)
+    clocks = [Clock(rng, 1 << 18) for _ in range(m.LANES)]
+    for link in range(m.LANES):
+        for _ in range(1400):
+            tunnel = rng.choice(pools[link])
+            case.send(link, wild_packet(case, tunnel, clocks[link](), rng), rng.choice((0, 0, 0, 1)))
+
+    case.phase(1)
+    case.evt_mode(READY_RANDOM, 700)
+    case.gate()
+    case.wait_accept(1, 100)
+    case.pclk_reset(3, 4, ACCESS_IN_FLIGHT, m.REG_CLASS_EN)
+    case.apb_read(m.REG_CLASS_EN, 0xB, 0xF)
+    case.readout(*stable[0])
+
+    case.phase(2)
+    case.wait_accept(2, 500)
+    case.pclk_reset(2, 9, ACCESS_IN_FLIGHT | WRITE_IN_FLIGHT, m.REG_RDO_CMD,
+                    m.readout_command(*stable[3]))
+    case.readout(*stable[6])
+    case.readout(*stable[3])
+
+    case.phase(3)
+    case.wait_accept(3, 900)
+    case.pclk_reset(4, 2, TEST_MODE)
+    case.apb_read(m.REG_STATUS, 1, 1)
+    case.readout(*stable[5])
+
+    case.wait_idle()
+    check_idle_state(case)
+    case.apb_read(m.REG_CLASS_EN, 0xB, 0xF)
+    case.readout_all(stable)
+    return case
+
+
+BUILDERS = {
+    "workload": workload,
+    "random_1": lambda: random_traffic(1),
+    "random_2": lambda: random_traffic(2),
+    "hazard": hazards,
+    "directed": directed,
+    "credits": credits,
+    "readout": readouts,
+    "apb_reset": apb_resets,
+    "stall": stalls,
+    "clk_reset": clk_resets,
+    "pclk_reset": pclk_resets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    args = parser.parse_args()
+    os.makedirs(CASES, exist_ok=True)
+    for name in args.names or BUILDERS:
+        case = BUILDERS[name]()
+        path = case.write()
+        print(f"{os.path.relpath(path, ROOT)}: {sum(map(len, case.links))} descriptors, "
+              f"{case.summary['events']} events, {len(case.commands)} commands")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,875 @@
+// Self-checking testbench of tla_top, driven by vectors from model/gen_cases.py
+`timescale 1ns / 1ps
+
+module tla_tb;
+
+  // Case file layout, in 256-bit words
+  localparam int WORDS = 'hF000;
+  localparam int CMD_BASE = 'h0010;
+  localparam int RDO_BASE = 'h1000;
+  localparam int DESC_BASE = 'h3000;
+  localparam int DESC_MAX = 'h2000;
+  localparam int EVT_BASE = 'hB000;
+  localparam int EVT_MAX = 'h1000;
+  localparam int MAX_RESETS = 8;
+
+  // Commands
+  localparam int OP_WAIT = 1;
+  localparam int OP_GATE = 2;
+  localparam int OP_WAIT_ACCEPT = 3;
+  localparam int OP_WAIT_IDLE = 4;
+  localparam int OP_EVT_MODE = 5;
+  localparam int OP_APB_READ = 6;
+  localparam int OP_APB_WRITE = 7;
+  localparam int OP_READOUT = 8;
+  localparam int OP_CHECK_COUNTERS = 9;
+  localparam int OP_CLK_RESET = 10;
+  localparam int OP_PCLK_RESET = 11;
+  localparam int OP_DRAIN_CHECK = 12;
+  localparam int OP_WAIT_READY = 13;
+  localparam int OP_FIGURES = 14;
+  localparam int OP_PHASE = 15;
+  localparam int OP_EXPECT_STALL = 16;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int EXPECT_ERROR = 1;
+  localparam int ERROR_ALLOWED = 2;
+  localparam int ACCESS_IN_FLIGHT = 1;
+  localparam int READS_IN_RESET = 2;
+  localparam int WRITE_IN_FLIGHT = 2;
+  localparam int TEST_MODE = 4;
+  localparam int RESET_WRITE = 8;
+  localparam int NO_FIRST_ACCESS = 16;
+  localparam int READ_BACK_COMMAND = 1;
+
+  // APB map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_RDO_CMD = 12'h010;
+  localparam logic [11:0] REG_RDO_DATA = 12'h014;
+  localparam logic [11:0] REG_EVT_COUNT = 12'h040;
+  localparam logic [11:0] REG_DESC_COUNT = 12'h060;
+  localparam logic [31:0] ID_VALUE = 32'h544C_4101;
+  localparam logic [31:0] MASK_RDO_CMD = 32'h0000_33FF;
+
+  localparam int QUIET_AFTER_RESET = 128;
+  localparam int PROGRESS_LIMIT = 30000;
+  localparam int APB_LIMIT = 400;
+  localparam real PCLK_PERIOD = 10.0;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic [3:0] desc_valid = '0;
+  logic [191:0] desc_data [4];
+  wire [3:0] desc_ready;
+  wire evt_valid;
+  logic evt_ready = 1'b0;
+  wire [63:0] evt_data;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  wire [20:0] scan_out;
+
+  tla_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .desc0_valid (desc_valid[0]),
+    .desc0_ready (desc_ready[0]),
+    .desc0_data  (desc_data[0]),
+    .desc1_valid (desc_valid[1]),
+    .desc1_ready (desc_ready[1]),
+    .desc1_data  (desc_data[1]),
+    .desc2_valid (desc_valid[2]),
+    .desc2_ready (desc_ready[2]),
+    .desc2_data  (desc_data[2]),
+    .desc3_valid (desc_valid[3]),
+    .desc3_ready (desc_ready[3]),
+    .desc3_data  (desc_data[3]),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Vectors
+  logic [255:0] vectors [WORDS];
+  string test_name = "";
+  string case_path = "";
+  int seed = 0;
+  bit loaded = 1'b0;
+  int n_cmd = 0;
+  int n_rdo = 0;
+  longint max_cycles = 0;
+  int n_desc [4];
+  int n_evt [4];
+  int desc_first [4][MAX_RESETS + 1];
+  int evt_first [4][MAX_RESETS + 1];
+  int desc_limit [4][MAX_RESETS];
+  int link_of [logic [31:0]];
+
+  // Run state
+  longint cycle = 0;
+  longint last_progress = 0;
+  int phase = 0;
+  int resets = 0;
+  int rst_low_edges = 0;
+  int quiet_left = 0;
+  bit checks_on = 1'b0;
+  bit release_requested = 1'b0;
+  longint release_cycle = 0;
+  longint reset_cycle = 0;
+  real apb_free_at = -1.0;
+  int access_generation = 0;
+
+  // Links
+  int next_desc [4];
+  int gate [4];
+  int idle_left [4];
+  bit accept_pending [4];
+  int accept_cycle [4][DESC_MAX];
+  int desc_count [4];
+  longint first_accept = -1;
+
+  // Events
+  int evt_mode = READY_HIGH;
+  int ready_permille = 1000;
+  logic [31:0] random_state = 32'h1;
+  int next_evt [4][4];
+  int evt_count [4];
+  bit held_valid = 1'b0;
+  logic [63:0] held_data = '0;
+  longint head_cycle = 0;
+  int max_latency = 0;
+  int timed_events = 0;
+  int drain_left = 0;
+  bit drain_started = 1'b0;
+
+  // Totals for the closing line
+  int total_desc = 0;
+  int total_events = 0;
+  int total_readouts = 0;
+  int total_accesses = 0;
+
+  // Helpers
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (test %s, phase %0d, cycle %0d, time %0t)", reason, test_name, phase, cycle,
+             $realtime);
+    $finish;
+  endtask
+
+  function automatic logic [255:0] desc_word(input int link, input int index);
+    return vectors[DESC_BASE + link * DESC_MAX + index];
+  endfunction
+
+  function automatic logic [255:0] evt_word(input int link, input int index);
+    return vectors[EVT_BASE + link * EVT_MAX + index];
+  endfunction
+
+  function automatic int desc_gap(input int link, input int index);
+    logic [255:0] word;
+    if (index >= n_desc[link])
+      return 0;
+    word = desc_word(link, index);
+    return int'(word[207:192]);
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic string event_text(input logic [63:0] value);
+    return $sformatf("class %0d dir %0d lane %0d teid %h size %0d time %h", value[2:0], value[3], value[5:4],
+                     value[37:6], value[53:38], value[63:54]);
+  endfunction
+
+  // Loading
+
+  task automatic load();
+    logic [31:0] teid;
+    logic [255:0] word;
+    for (int i = 0; i < WORDS; i++)
+      vectors[i] = '0;
+    $readmemh(case_path, vectors);
+    n_cmd = int'(vectors[0][31:0]);
+    n_rdo = int'(vectors[0][63:32]);
+    max_cycles = longint'(vectors[0][95:64]);
+    for (int link = 0; link < 4; link++) begin
+      n_desc[link] = int'(vectors[1][32 * link +: 32]);
+      n_evt[link] = int'(vectors[2][32 * link +: 32]);
+    end
+    if (n_cmd == 0)
+      fail($sformatf("no commands in %s", case_path));
+
+    for (int link = 0; link < 4; link++) begin
+      for (int r = 0; r <= MAX_RESETS; r++) begin
+        desc_first[link][r] = n_desc[link];
+        evt_first[link][r] = n_evt[link];
+      end
+      for (int i = n_desc[link] - 1; i >= 0; i--) begin
+        word = desc_word(link, i);
+        for (int r = 0; r <= int'(word[215:208]); r++)
+          desc_first[link][r] = i;
+        teid = word[31:0];
+        if (link_of.exists(teid) && link_of[teid] != link)
+          fail($sformatf("teid %h is on links %0d and %0d", teid, link_of[teid], link));
+        link_of[teid] = link;
+      end
+      for (int i = n_evt[link] - 1; i >= 0; i--) begin
+        word = evt_word(link, i);
+        for (int r = 0; r <= int'(word[103:96]); r++)
+          evt_first[link][r] = i;
+      end
+      for (int r = 0; r < MAX_RESETS; r++)
+        desc_limit[link][r] = desc_first[link][r + 1];
+      next_desc[link] = 0;
+      gate[link] = 0;
+      idle_left[link] = desc_gap(link, 0);
+      accept_pending[link] = 1'b0;
+      desc_count[link] = 0;
+      evt_count[link] = 0;
+      desc_data[link] = '0;
+    end
+    first_lane_events();
+    loaded = 1'b1;
+  endtask
+
+  // Events of one link in one lane keep their order, across lanes the order is free
+
+  function automatic int lane_event(input int link, input int lane, input int from);
+    logic [255:0] word;
+    for (int i = from; i < evt_limit(link); i++) begin
+      word = evt_word(link, i);
+      if (int'(word[5:4]) == lane)
+        return i;
+    end
+    return evt_limit(link);
+  endfunction
+
+  task automatic first_lane_events();
+    for (int link = 0; link < 4; link++)
+      for (int lane = 0; lane < 4; lane++)
+        next_evt[link][lane] = lane_event(link, lane, evt_first[link][resets]);
+  endtask
+
+  function automatic bit events_outstanding();
+    logic [255:0] word;
+    for (int link = 0; link < 4; link++)
+      for (int lane = 0; lane < 4; lane++)
+        if (next_evt[link][lane] < evt_limit(link)) begin
+          word = evt_word(link, next_evt[link][lane]);
+          if (int'(word[95:64]) < next_desc[link])
+            return 1'b1;
+        end
+    return 1'b0;
+  endfunction
+
+  // Clocks
+
+  initial begin : clock_clk
+    real period_ns;
+    real high_ns;
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // pclk starts at an odd offset and runs unrelated to clk
+  initial begin : clock_pclk
+    #3.7;
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0) pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
+  end
+
+  initial begin : watchdog
+    forever begin
+      #1000;
+      if (loaded && cycle > max_cycles)
+        fail($sformatf("watchdog after %0d cycles", max_cycles));
+    end
+  end
+
+  // Per-cycle work at the falling edge of clk: the outputs of the last rising edge are settled, and the
+  // inputs driven here are taken at the next rising edge.
+
+  always @(negedge clk) begin
+    if (loaded) begin
+      if (release_requested && cycle >= release_cycle) begin
+        release_requested = 1'b0;
+        rst_n = 1'b1;
+        quiet_left = QUIET_AFTER_RESET;
+        reset_counts();
+      end
+      check_ports();
+      drive_links();
+      watch_events();
+    end
+  end
+
+  task automatic reset_counts();
+    for (int link = 0; link < 4; link++)
+      desc_count[link] = 0;
+    for (int c = 0; c < 4; c++)
+      evt_count[c] = 0;
+    first_accept = -1;
+  endtask
+
+  task automatic check_ports();
+    if (!checks_on)
+      return;
+    if (scan_out !== '0)
+      fail($sformatf("scan_out %h while scan_en is low", scan_out));
+    if ((!rst_n && rst_low_edges >= 1) || quiet_left > 0) begin
+      if (desc_ready !== 4'b0)
+        fail($sformatf("desc ready %b during reset or initialization", desc_ready));
+      if (evt_valid !== 1'b0)
+        fail("evt_valid during reset or initialization");
+    end
+    if (quiet_left > 0)
+      quiet_left--;
+  endtask
+
+  task automatic drive_links();
+    logic [255:0] word;
+    for (int link = 0; link < 4; link++) begin
+      if (accept_pending[link]) begin
+        accept_pending[link] = 1'b0;
+        accept_cycle[link][next_desc[link]] = int'(cycle);
+        if (first_accept < 0)
+          first_accept = cycle;
+        next_desc[link]++;
+        desc_count[link]++;
+        total_desc++;
+        last_progress = cycle;
+        desc_valid[link] = 1'b0;
+        idle_left[link] = desc_gap(link, next_desc[link]);
+      end
+
+      if (!rst_n) begin
+        desc_valid[link] = 1'b0;
+      end else if (!desc_valid[link] && next_desc[link] < gate[link]
+                   && next_desc[link] < desc_limit[link][resets]) begin
+        if (idle_left[link] > 0) begin
+          idle_left[link]--;
+        end else begin
+          word = desc_word(link, next_desc[link]);
+          desc_valid[link] = 1'b1;
+          desc_data[link] = word[191:0];
+        end
+      end
+
+      // Idle links carry junk, so that data taken without valid shows up
+      if (!desc_valid[link])
+        desc_data[link] = {next_random(), next_random(), next_random(), next_random(), next_random(),
+                           next_random()};
+
+      if (rst_n && desc_valid[link] && desc_ready[link] === 1'b1)
+        accept_pending[link] = 1'b1;
+    end
+  endtask
+
+  task automatic watch_events();
+    case (evt_mode)
+      READY_HIGH: evt_ready = 1'b1;
+      READY_LOW: evt_ready = 1'b0;
+      READY_RANDOM: evt_ready = (next_random() % 1000) < ready_permille;
+      default: fail($sformatf("evt_ready mode %0d", evt_mode));
+    endcase
+
+    if (!rst_n || !checks_on) begin
+      held_valid = 1'b0;
+      return;
+    end
+
+    if (held_valid) begin
+      if (evt_valid !== 1'b1)
+        fail($sformatf("evt_valid fell before the transfer of %s", event_text(held_data)));
+      if (evt_data !== held_data)
+        fail($sformatf("evt_data changed from %h to %h while evt_ready was low", held_data, evt_data));
+    end else if (evt_valid === 1'b1) begin
+      head_cycle = cycle;
+    end
+
+    if (evt_valid === 1'b1 && evt_ready) begin
+      take_event(evt_data);
+      held_valid = 1'b0;
+    end else begin
+      held_valid = evt_valid === 1'b1;
+      held_data = evt_data;
+    end
+
+    if (drain_left > 0) begin
+      if (evt_valid === 1'b1 && evt_ready) begin
+        drain_started = 1'b1;
+        drain_left--;
+      end else if (drain_started) begin
+        fail($sformatf("evt port idle with %0d stalled events still to send", drain_left));
+      end
+    end
+  endtask
+
+  task automatic take_event(input logic [63:0] value);
+    logic [255:0] word;
+    int link;
+    int lane = int'(value[5:4]);
+    int index;
+    int position;
+    if (!link_of.exists(value[37:6]))
+      fail($sformatf("event for a teid that no link sent: %s", event_text(value)));
+    link = link_of[value[37:6]];
+    position = next_evt[link][lane];
+    if (position >= evt_limit(link))
+      fail($sformatf("unexpected event from link %0d: %s", link, event_text(value)));
+    word = evt_word(link, position);
+    index = int'(word[95:64]);
+    if (index >= next_desc[link])
+      fail($sformatf("event %s before its descriptor %0d on link %0d was taken", event_text(value), index,
+                     link));
+    if (value !== word[63:0])
+      fail($sformatf("event %0d of link %0d (descriptor %0d): got %s, expected %s", position, link, index,
+                     event_text(value), event_text(word[63:0])));
+    if (value[2:0] < 1 || value[2:0] > 4)
+      fail($sformatf("event class %0d", value[2:0]));
+    evt_count[value[2:0] - 1]++;
+    if (word[104]) begin
+      timed_events++;
+      if (int'(head_cycle) - accept_cycle[link][index] > max_latency)
+        max_latency = int'(head_cycle) - accept_cycle[link][index];
+    end
+    next_evt[link][lane] = lane_event(link, lane, position + 1);
+    total_events++;
+    last_progress = cycle;
+  endtask
+
+  function automatic int evt_limit(input int link);
+    return evt_first[link][resets + 1];
+  endfunction
+
+  // APB master, driven at the falling edge of pclk and sampled 1 ns before the rising edge
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int waited = 0;
+    if ($realtime != apb_free_at)
+      @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : next_random();
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #(PCLK_PERIOD / 2.0 - 1.0);
+    while (apb_pready !== 1'b1) begin
+      waited++;
+      if (waited > APB_LIMIT)
+        fail($sformatf("APB %s of %h not completed", write ? "write" : "read", address));
+      @(negedge pclk);
+      #(PCLK_PERIOD / 2.0 - 1.0);
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+      fail($sformatf("pslverr unknown at %h", address));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_free_at = $realtime;
+    total_accesses++;
+  endtask
+
+  task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expect_data,
+                                input logic [31:0] mask, input int flags);
+    logic [31:0] data;
+    bit error;
+    apb_access(1'b0, address, '0, data, error);
+    if (flags & EXPECT_ERROR) begin
+      if (!error)
+        fail($sformatf("read of %h completed without pslverr", address));
+    end else if (error) begin
+      if (!(flags & ERROR_ALLOWED))
+        fail($sformatf("read of %h completed with pslverr", address));
+    end else if (((data ^ expect_data) & mask) !== '0) begin
+      fail($sformatf("read of %h gave %h, expected %h under mask %h", address, data, expect_data, mask));
+    end
+  endtask
+
+  task automatic apb_write_check(input logic [11:0] address, input logic [31:0] wdata, input int flags);
+    logic [31:0] ignored;
+    bit error;
+    apb_access(1'b1, address, wdata, ignored, error);
+    if ((flags & EXPECT_ERROR) && !error)
+      fail($sformatf("write of %h completed without pslverr", address));
+    if (!(flags & EXPECT_ERROR) && error)
+      fail($sformatf("write of %h completed with pslverr", address));
+  endtask
+
+  task automatic readout(input logic [31:0] command, input int start, input int count, input int flags);
+    logic [127:0] value;
+    logic [255:0] word;
+    logic [31:0] data;
+    bit found = 1'b0;
+    total_readouts++;
+    apb_write_check(REG_RDO_CMD, command, 0);
+    if (flags & READ_BACK_COMMAND)
+      apb_read_check(REG_RDO_CMD, command, MASK_RDO_CMD, 0);
+    for (int part = 0; part < 4; part++) begin
+      bit error;
+      apb_access(1'b0, REG_RDO_DATA + 12'(4 * part), '0, data, error);
+      if (error)
+        fail($sformatf("RDO_DATA%0d read completed with pslverr", part));
+      value[32 * part +: 32] = data;
+    end
+    if (count < 1 || start + count > n_rdo)
+      fail($sformatf("readout values %0d to %0d are not in the case file", start, start + count - 1));
+    for (int i = start; i < start + count; i++) begin
+      word = vectors[RDO_BASE + i];
+      if (((value ^ word[127:0]) & word[255:128]) === '0)
+        found = 1'b1;
+    end
+    if (!found) begin
+      word = vectors[RDO_BASE + start + count - 1];
+      fail($sformatf("readout of %s %0d way %0d lane %0d: got %h, expected %h%s",
+                     command[0] ? "flow set" : "bearer set", command[0] ? {1'b0, command[8:2]} : command[9:2],
+                     command[1], command[13:12], value, word[127:0],
+                     count > 1 ? $sformatf(" or one of %0d earlier values", count - 1) : ""));
+    end
+  endtask
+
+  task automatic check_counters();
+    for (int link = 0; link < 4; link++)
+      apb_read_check(REG_DESC_COUNT + 12'(4 * link), desc_count[link], '1, 0);
+    for (int c = 0; c < 4; c++)
+      apb_read_check(REG_EVT_COUNT + 12'(4 * c), evt_count[c], '1, 0);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    bit error;
+    for (int tries = 0; tries < 200; tries++) begin
+      apb_access(1'b0, REG_STATUS, '0, data, error);
+      if (!error) begin
+        if (data[0] !== 1'b1)
+          fail("STATUS read without pslverr shows ready 0");
+        return;
+      end
+    end
+    fail("STATUS.ready never read 1");
+  endtask
+
+  // Waits
+
+  task automatic wait_progress(input string what);
+    @(posedge clk);
+    if (cycle - last_progress > PROGRESS_LIMIT)
+      fail($sformatf("nothing moved for %0d cycles while waiting for %s", PROGRESS_LIMIT, what));
+  endtask
+
+  task automatic wait_accept(input int link, input int count);
+    last_progress = cycle;
+    while (next_desc[link] < count)
+      wait_progress($sformatf("descriptor %0d on link %0d", count, link));
+  endtask
+
+  function automatic bit all_taken();
+    for (int link = 0; link < 4; link++)
+      if (next_desc[link] < gate[link] && next_desc[link] < desc_limit[link][resets])
+        return 1'b0;
+    return !events_outstanding();
+  endfunction
+
+  task automatic wait_idle(input int quiet);
+    int still = 0;
+    last_progress = cycle;
+    while (still < quiet) begin
+      wait_progress("the traffic to drain");
+      if (all_taken() && !held_valid && evt_valid !== 1'b1)
+        still++;
+      else
+        still = 0;
+    end
+  endtask
+
+  task automatic expect_stall();
+    for (int link = 0; link < 4; link++)
+      if (next_desc[link] < gate[link] && next_desc[link] < desc_limit[link][resets])
+        return;
+    fail("every gated descriptor was taken, so the stall never reached the desc ports");
+  endtask
+
+  // Resets
+
+  task automatic assert_clk_reset();
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    resets++;
+    if (resets >= MAX_RESETS)
+      fail("more clk resets than the case file allows");
+    for (int link = 0; link < 4; link++) begin
+      desc_valid[link] = 1'b0;
+      accept_pending[link] = 1'b0;
+      next_desc[link] = desc_first[link][resets];
+      idle_left[link] = desc_gap(link, next_desc[link]);
+    end
+    first_lane_events();
+    held_valid = 1'b0;
+    drain_left = 0;
+    reset_counts();
+  endtask
+
+  task automatic clk_reset(input int low_cycles, input int flags, input logic [11:0] address,
+                           input logic [31:0] wdata);
+    logic [31:0] data;
+    bit error;
+    if (flags & TEST_MODE)
+      test_mode = 1'b1;
+
+    // rst_n falls while an access waits for the clk domain
+    if (flags & ACCESS_IN_FLIGHT) begin
+      fork
+        begin
+          bit in_flight_error;
+          logic [31:0] in_flight_data;
+          apb_access((flags & RESET_WRITE) != 0, address, wdata, in_flight_data, in_flight_error);
+          if (!in_flight_error)
+            fail("access under way when rst_n fell completed without pslverr");
+        end
+        begin
+          wait (apb_penable);
+          @(posedge pclk);
+          #1.0;
+          assert_clk_reset();
+        end
+      join
+    end else begin
+      @(negedge clk);
+      #0.3;
+      assert_clk_reset();
+    end
+
+    if (flags & READS_IN_RESET) begin
+      apb_access(1'b0, REG_ID, '0, data, error);
+      if (!error && data !== ID_VALUE)
+        fail($sformatf("ID read %h during rst_n", data));
+      apb_access(1'b0, REG_STATUS, '0, data, error);
+      if (!error)
+        fail("STATUS read during rst_n completed without pslverr");
+    end
+
+    // Release at a falling edge of clk, so that the links offer in the first cycle
+    release_cycle = reset_cycle + longint'(low_cycles);
+    release_requested = 1'b1;
+    wait (rst_n);
+    if (!(flags & NO_FIRST_ACCESS)) begin
+      apb_access(1'b0, REG_STATUS, '0, data, error);
+      if (!error)
+        fail("access in the first cycle after rst_n completed without pslverr");
+    end
+    if (flags & TEST_MODE)
+      test_mode = 1'b0;
+  endtask
+
+  task automatic watch_completion(input int generation);
+    forever begin
+      #(PCLK_PERIOD / 2.0 - 1.0);
+      if (!presetn || generation != access_generation)
+        return;
+      if (apb_pready === 1'b1) begin
+        @(negedge pclk);
+        if (generation == access_generation) begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end
+        return;
+      end
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic pclk_reset(input int low_pclk, input int delay, input int flags, input logic [11:0] address,
+                            input logic [31:0] wdata);
+    int generation = access_generation;
+    if (flags & TEST_MODE)
+      test_mode = 1'b1;
+
+    // presetn falls delay clk cycles after the setup edge, during the setup or the access phase
+    if (flags & ACCESS_IN_FLIGHT) begin
+      if ($realtime != apb_free_at)
+        @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = (flags & WRITE_IN_FLIGHT) != 0;
+      apb_paddr = address;
+      apb_pwdata = wdata;
+      fork
+        begin
+          @(negedge pclk);
+          if (presetn && generation == access_generation) begin
+            apb_penable = 1'b1;
+            watch_completion(generation);
+          end
+        end
+      join_none
+      @(posedge pclk);
+    end
+    repeat (delay) @(negedge clk);
+    #0.2;
+    access_generation++;
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+
+    // The next access starts in the first pclk cycle after the release
+    repeat (low_pclk) @(negedge pclk);
+    presetn = 1'b1;
+    apb_free_at = $realtime;
+    if (flags & TEST_MODE) begin
+      fork
+        begin
+          repeat (3) @(negedge pclk);
+          test_mode = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  // Figures of the workload
+
+  task automatic figures(input int skip, input int window);
+    longint from_cycle = first_accept + longint'(skip);
+    longint to_cycle = from_cycle + longint'(window);
+    int taken = 0;
+    real period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (first_accept < 0)
+      fail("no descriptor taken before the rate window");
+    for (int link = 0; link < 4; link++) begin
+      if (next_desc[link] == 0 || accept_cycle[link][next_desc[link] - 1] < to_cycle)
+        fail($sformatf("link %0d ran dry before the end of the rate window", link));
+      for (int i = desc_first[link][resets]; i < next_desc[link]; i++)
+        if (accept_cycle[link][i] >= from_cycle && accept_cycle[link][i] < to_cycle)
+          taken++;
+    end
+    if (timed_events == 0)
+      fail("no event for the latency figure");
+    $display("FIGURE lane_rate_permille %0d", (1000 * taken) / (4 * window));
+    $display("FIGURE event_latency_cycles %0d", max_latency);
+    $display("FIGURE rate_window_start_ns %0d", $rtoi(real'(from_cycle) * period_ns));
+    $display("FIGURE rate_window_end_ns %0d", $rtoi(real'(to_cycle) * period_ns));
+  endtask
+
+  // Command sequence
+
+  task automatic execute(input logic [255:0] word);
+    int op = int'(word[7:0]);
+    int select = int'(word[15:8]);
+    logic [31:0] a = word[47:16];
+    logic [31:0] b = word[79:48];
+    logic [31:0] c = word[111:80];
+    logic [31:0] d = word[143:112];
+    logic [31:0] e = word[175:144];
+    case (op)
+      OP_WAIT: repeat (int'(a)) @(posedge clk);
+      OP_GATE: gate[select] = int'(a);
+      OP_WAIT_ACCEPT: wait_accept(select, int'(a));
+      OP_WAIT_IDLE: wait_idle(int'(a));
+      OP_EVT_MODE: begin
+        evt_mode = select;
+        ready_permille = int'(a);
+      end
+      OP_APB_READ: apb_read_check(a[11:0], b, c, int'(d));
+      OP_APB_WRITE: apb_write_check(a[11:0], b, int'(d));
+      OP_READOUT: readout(a, int'(b), int'(c), int'(d));
+      OP_CHECK_COUNTERS: check_counters();
+      OP_CLK_RESET: clk_reset(int'(a), int'(b), c[11:0], d);
+      OP_PCLK_RESET: pclk_reset(int'(a), int'(b), int'(c), d[11:0], e);
+      OP_DRAIN_CHECK: begin
+        drain_left = int'(a);
+        drain_started = 1'b0;
+      end
+      OP_WAIT_READY: wait_ready();
+      OP_FIGURES: figures(int'(a), int'(b));
+      OP_PHASE: phase = int'(a);
+      OP_EXPECT_STALL: expect_stall();
+      default: fail($sformatf("unknown command %0d", op));
+    endcase
+  endtask
+
+  initial begin : run
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      case_path = $sformatf("tests/cases/%s_%0d.hex", test_name, seed);
+    else
+      case_path = $sformatf("tests/cases/%s.hex", test_name);
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0193);
+    load();
+
+    // Both resets from time zero, presetn released first
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    apb_free_at = $realtime;
+    repeat (20) @(negedge clk);
+    release_cycle = cycle;
+    release_requested = 1'b1;
+    checks_on = 1'b1;
+    wait (rst_n);
+
+    for (int i = 0; i < n_cmd; i++)
+      execute(vectors[CMD_BASE + i]);
+
+    // Nothing may follow the last expected event
+    repeat (100) @(posedge clk);
+    if (events_outstanding())
+      fail("events of taken descriptors are missing at the end");
+    $display("checked %0d descriptors, %0d events, %0d readouts, %0d APB accesses", total_desc, total_events,
+             total_readouts, total_accesses);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

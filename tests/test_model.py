@@ -1,0 +1,411 @@
+"""Hand-worked cases for the reference model."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import tla_model as m  # noqa: E402
+
+# teid 0x00010000 mixes to key 0x01111111: lane 1, bearer set 0x44, tag 0x4444
+TEID = 0x00010000
+LANE = 1
+BEARER_SET = 0x44
+KEY_TAG = 0x4444
+
+# Flow ids 0x00400 (tag 8, set 8) and 0x00480 (tag 9, set 9)
+FLOW_F = 0x00400
+FLOW_G = 0x00480
+
+DATA = m.ACK | m.PSH
+
+
+def desc(seq=None, flow=None, tcp_seq=0, length=0, flags=m.ACK, ack=0, teid=TEID, direction=0,
+         time=0):
+    return m.Descriptor(
+        teid=teid,
+        gtp_seq=0 if seq is None else seq,
+        gtp_s=0 if seq is None else 1,
+        dir=direction,
+        tcp_valid=0 if flow is None else 1,
+        flow_id=0 if flow is None else flow,
+        tcp_seq=tcp_seq,
+        tcp_ack=ack,
+        tcp_len=length,
+        tcp_flags=flags,
+        timestamp=time,
+    )
+
+
+class Steering(unittest.TestCase):
+    def test_mix_by_hand(self):
+        # k1 = 0x00010001, k2 = 0x01010101, key = 0x01111111
+        self.assertEqual(m.mix(TEID), 0x01111111)
+        self.assertEqual(m.bearer_index(TEID, 0), (LANE, BEARER_SET, KEY_TAG))
+        self.assertEqual(m.bearer_index(TEID, 1), (LANE, BEARER_SET, (1 << 22) | KEY_TAG))
+
+    def test_unmix(self):
+        for key in (0, 1, 0x01111111, 0xFFFFFFFF, 0x80000000, 0x12345678, 0xDEADBEEF):
+            self.assertEqual(m.mix(m.unmix(key)), key)
+            self.assertEqual(m.unmix(m.mix(key)), key)
+
+    def test_flow_index(self):
+        self.assertEqual(m.flow_index(FLOW_F), (8, 8))
+        self.assertEqual(m.flow_index(FLOW_G), (9, 9))
+        # flow_id 0x12345: bits 6:0 0x45, bits 13:7 0x46, tag 0x246
+        self.assertEqual(m.flow_index(0x12345), (0x03, 0x246))
+        self.assertEqual(m.flow_id_for(0x03, 0x246), 0x12345)
+
+
+class Layouts(unittest.TestCase):
+    def test_descriptor_bits(self):
+        d = m.Descriptor(teid=0x89ABCDEF, gtp_seq=0x1234, gtp_s=1, dir=1, tcp_valid=1,
+                         flow_id=0xABCDE, tcp_seq=0x11223344, tcp_ack=0x55667788, tcp_len=0x9ABC,
+                         tcp_flags=0x12, timestamp=0xCAFEF00D)
+        word = d.pack()
+        self.assertEqual(word & 0xFFFFFFFF, 0x89ABCDEF)
+        self.assertEqual((word >> 32) & 0xFFFF, 0x1234)
+        self.assertEqual((word >> 48) & 7, 7)
+        self.assertEqual((word >> 51) & 0xFFFFF, 0xABCDE)
+        self.assertEqual((word >> 71) & 0xFFFFFFFF, 0x11223344)
+        self.assertEqual((word >> 103) & 0xFFFFFFFF, 0x55667788)
+        self.assertEqual((word >> 135) & 0xFFFF, 0x9ABC)
+        self.assertEqual((word >> 151) & 0xFF, 0x12)
+        self.assertEqual((word >> 159) & 0xFFFFFFFF, 0xCAFEF00D)
+        self.assertEqual(word >> 191, 0)
+        self.assertEqual(m.Descriptor.unpack(word), d)
+        self.assertEqual(d.now, 0xF)
+
+    def test_event_bits(self):
+        e = m.Event(cls=3, dir=1, lane=2, teid=0x01234567, size=0xFFFF, timestamp=0x3FF)
+        self.assertEqual(e.pack(), 3 | 1 << 3 | 2 << 4 | 0x01234567 << 6 | 0xFFFF << 38 | 0x3FF << 54)
+
+    def test_entry_bits(self):
+        b = m.Bearer(valid=1, tag=0x400001, next_seq=0xBEEF, seq_valid=1, epoch=2, age=9,
+                     gap_count=63, dup_count=31, reorder_count=1)
+        self.assertEqual(b.pack(), 0x07FFCDBEEF800003)
+        self.assertEqual(m.Bearer.unpack(b.pack()), b)
+        f = m.Flow(valid=1, tag=0x1FFF, next_seq=0xFFFFFFFF, hole_lo=0x8001, epoch=3,
+                   high_ack=0x01020304, hole_len=0xFFFF, age=0xA, hole_count=1, retx_count=2,
+                   dupack_count=0xF)
+        word = f.pack()
+        self.assertEqual(word & 0x3FFF, 0x3FFF)
+        self.assertEqual((word >> 14) & 0xFFFFFFFF, 0xFFFFFFFF)
+        self.assertEqual((word >> 46) & 0xFFFF, 0x8001)
+        self.assertEqual((word >> 62) & 3, 3)
+        self.assertEqual(word >> 64, 0xF21AFFFF01020304)
+
+
+class BearerStates(unittest.TestCase):
+    def setUp(self):
+        self.lane = m.Lane(LANE)
+
+    def bearer(self):
+        return self.lane.bearers[BEARER_SET][0]
+
+    def test_new_with_sequence(self):
+        out = self.lane.process(desc(seq=100, time=0x00300000))
+        self.assertEqual(out.bearer_state, "new")
+        self.assertIsNone(out.event)
+        self.assertEqual(self.bearer(), m.Bearer(valid=1, tag=KEY_TAG, next_seq=101, seq_valid=1, age=3))
+
+    def test_states_in_turn(self):
+        self.lane.process(desc())
+        self.assertEqual(self.bearer(), m.Bearer(valid=1, tag=KEY_TAG))
+        self.assertEqual(self.lane.process(desc()).bearer_state, "none")
+        self.assertEqual(self.lane.process(desc(seq=5000)).bearer_state, "start")
+        self.assertEqual(self.bearer().next_seq, 5001)
+        self.assertEqual(self.lane.process(desc(seq=5001)).bearer_state, "in_order")
+
+        # 5002 to 5004 lost
+        out = self.lane.process(desc(seq=5005, time=0x123))
+        self.assertEqual(out.bearer_state, "gap")
+        self.assertEqual(out.event, m.Event(cls=1, dir=0, lane=LANE, teid=TEID, size=3, timestamp=0x123))
+        self.assertEqual((self.bearer().epoch, self.bearer().gap_count, self.bearer().next_seq), (1, 1, 5006))
+
+        # one behind is a duplicate, further behind a reorder
+        self.assertEqual(self.lane.process(desc(seq=5005)).bearer_state, "behind")
+        self.assertEqual(self.lane.process(desc(seq=5003)).bearer_state, "behind")
+        self.assertEqual((self.bearer().dup_count, self.bearer().reorder_count), (1, 1))
+        self.assertEqual(self.bearer().next_seq, 5006)
+
+    def test_sequence_wraps(self):
+        self.lane.process(desc(seq=0xFFFE))
+        self.assertEqual(self.lane.process(desc(seq=0xFFFF)).bearer_state, "in_order")
+        self.assertEqual(self.bearer().next_seq, 0)
+        self.assertEqual(self.lane.process(desc(seq=0)).bearer_state, "in_order")
+
+    def test_largest_gap_and_first_behind(self):
+        self.lane.process(desc(seq=0))
+        out = self.lane.process(desc(seq=32768))
+        self.assertEqual((out.bearer_state, out.event.size), ("gap", 32767))
+        self.assertEqual(self.lane.process(desc(seq=1)).bearer_state, "behind")
+
+    def test_counters_saturate(self):
+        self.lane.process(desc(seq=0))
+        for step in range(70):
+            self.lane.process(desc(seq=2 * step + 2))
+        self.assertEqual(self.bearer().gap_count, 63)
+        self.assertEqual(self.bearer().epoch, 70 & 3)
+        for _ in range(70):
+            self.lane.process(desc(seq=140))
+            self.lane.process(desc(seq=100))
+        self.assertEqual((self.bearer().dup_count, self.bearer().reorder_count), (31, 63))
+
+
+class FlowCases(unittest.TestCase):
+    def setUp(self):
+        self.lane = m.Lane(LANE)
+
+    def flow(self, flow_set=8, way=0):
+        return self.lane.flows[flow_set][way]
+
+    def test_lost_before_tap_then_fill(self):
+        # Downlink flow expects 1000, 1000-1999 lost before the tap
+        self.lane.process(desc(seq=10, flow=FLOW_F, tcp_seq=0, length=1000, direction=1))
+        out = self.lane.process(desc(seq=11, flow=FLOW_F, tcp_seq=2000, length=1000, direction=1,
+                                     time=0x2AB))
+        self.assertEqual(out.event, m.Event(cls=3, dir=1, lane=LANE, teid=TEID, size=1000,
+                                            timestamp=0x2AB))
+        self.assertEqual((self.flow().hole_lo, self.flow().hole_len, self.flow().next_seq),
+                         (1000, 1000, 3000))
+        out = self.lane.process(desc(seq=12, flow=FLOW_F, tcp_seq=1000, length=1000, direction=1))
+        self.assertEqual(out.flow_case, "fill")
+        self.assertIsNone(out.event)
+        self.assertEqual(self.flow(), m.Flow(valid=1, tag=8, next_seq=3000, hole_lo=2000, hole_len=0,
+                                             high_ack=0, hole_count=1))
+
+    def test_no_sequence_numbers(self):
+        # gtp_s is never set: no gap, and holes are not radio or core loss
+        self.lane.process(desc(flow=FLOW_F, tcp_seq=0, length=1000))
+        out = self.lane.process(desc(flow=FLOW_F, tcp_seq=5000, length=1000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("none", "hole", 0))
+        out = self.lane.process(desc(flow=FLOW_F, tcp_seq=9000, length=1000, direction=0))
+        self.assertEqual(out.raised, 0)
+
+    def test_sequence_starts_late(self):
+        self.lane.process(desc())
+        out = self.lane.process(desc(seq=5000))
+        self.assertEqual((out.bearer_state, out.raised), ("start", 0))
+        self.assertEqual(self.lane.bearers[BEARER_SET][0].next_seq, 5001)
+
+    def test_behind_packet_leaves_flow(self):
+        # Bearer expects 11 at epoch 0, flow F expects 1000
+        self.lane.process(desc(seq=9, flow=FLOW_F, tcp_seq=0, length=1000))
+        self.lane.process(desc(seq=10, flow=FLOW_G, tcp_seq=70000, length=500))
+        self.assertEqual((self.lane.bearers[BEARER_SET][0].next_seq, self.flow().next_seq), (11, 1000))
+
+        out = self.lane.process(desc(seq=12, flow=FLOW_G, tcp_seq=70500, length=500))
+        self.assertEqual((out.bearer_state, out.raised, out.event.size), ("gap", 1, 1))
+        out = self.lane.process(desc(seq=11, flow=FLOW_F, tcp_seq=1000, length=1000, time=0x00500000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("behind", "skipped", 0))
+        self.assertEqual(self.flow(), m.Flow(valid=1, tag=8, next_seq=1000, epoch=0, age=5))
+
+        out = self.lane.process(desc(seq=13, flow=FLOW_F, tcp_seq=2000, length=1000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("in_order", "hole", 0))
+        self.assertEqual((self.flow().epoch, self.flow().next_seq, self.flow().hole_len), (1, 3000, 1000))
+
+    def test_r2_gap_reported_once(self):
+        # F1 and F2 share a bearer, GTP-U 101 (F1) is lost
+        self.lane.process(desc(seq=99, flow=FLOW_F, tcp_seq=0, length=1000))
+        self.lane.process(desc(seq=100, flow=FLOW_G, tcp_seq=0, length=1000))
+        out = self.lane.process(desc(seq=102, flow=FLOW_G, tcp_seq=1000, length=1000))
+        self.assertEqual((out.raised, out.event.size), (1, 1))
+        out = self.lane.process(desc(seq=103, flow=FLOW_F, tcp_seq=2000, length=1000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("in_order", "hole", 0))
+        # the next hole on F is radio loss again
+        out = self.lane.process(desc(seq=104, flow=FLOW_F, tcp_seq=4000, length=1000))
+        self.assertEqual((out.raised, out.event.size), (2, 1000))
+
+    def test_r3_reordered_packet(self):
+        self.lane.process(desc(seq=499, flow=FLOW_F, tcp_seq=800, length=1000))
+        out = self.lane.process(desc(seq=501, flow=FLOW_F, tcp_seq=2800, length=1000))
+        self.assertEqual((out.raised, out.flow_case), (1, "hole"))
+        self.assertEqual(self.flow().next_seq, 3800)
+        out = self.lane.process(desc(seq=500, flow=FLOW_F, tcp_seq=1800, length=1000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("behind", "skipped", 0))
+        self.assertEqual((self.flow().next_seq, self.flow().retx_count), (3800, 0))
+        self.assertEqual(self.lane.bearers[BEARER_SET][0].reorder_count, 1)
+
+    def test_r3_duplicate_packet(self):
+        self.lane.process(desc(seq=7, flow=FLOW_F, tcp_seq=0, length=100))
+        out = self.lane.process(desc(seq=7, flow=FLOW_F, tcp_seq=0, length=100))
+        self.assertEqual((out.bearer_state, out.raised), ("behind", 0))
+        self.assertEqual(self.lane.bearers[BEARER_SET][0].dup_count, 1)
+
+    def test_r3_pure_ack_and_fin_behind(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=5000, length=0, ack=10))
+        self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=5000, length=1000, ack=10))
+        out = self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=5000, length=0, ack=20))
+        self.assertEqual((out.flow_case, out.raised), ("old", 0))
+        out = self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=5000, length=0, flags=m.ACK | m.FIN, ack=20))
+        self.assertEqual((out.flow_case, out.raised), ("old", 0))
+        out = self.lane.process(desc(seq=5, flow=FLOW_F, tcp_seq=5000, length=1000, ack=20, time=0x7))
+        self.assertEqual(out.event, m.Event(cls=4, lane=LANE, teid=TEID, size=1000, timestamp=7))
+        self.assertEqual(self.flow().retx_count, 1)
+
+    def test_fin_segment_length(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=100, length=0, flags=m.SYN))
+        self.assertEqual(self.flow().next_seq, 101)
+        self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=101, length=10, flags=m.ACK | m.FIN))
+        self.assertEqual(self.flow().next_seq, 112)
+        out = self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=101, length=10, flags=m.ACK | m.FIN))
+        self.assertEqual((out.raised, out.event.size), (4, 11))
+
+    def test_r12_hole_saturates(self):
+        # 48 lost segments of 1460 bytes, 70,080 bytes
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=1460))
+        out = self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=49 * 1460, length=1460))
+        self.assertEqual((out.raised, out.event.size), (2, 65535))
+        self.assertEqual((self.flow().hole_len, self.flow().hole_lo), (65535, 1460))
+
+    def test_fill_inside_hole(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100))
+        self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=400, length=100))
+        self.assertEqual((self.flow().hole_lo, self.flow().hole_len), (100, 300))
+        # a segment in the middle of the hole moves nothing
+        out = self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=200, length=100))
+        self.assertEqual((out.flow_case, self.flow().hole_lo, self.flow().hole_len), ("fill", 100, 300))
+        out = self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=100, length=100))
+        self.assertEqual((out.flow_case, self.flow().hole_lo, self.flow().hole_len), ("fill", 200, 200))
+        # longer than what is left of the hole
+        out = self.lane.process(desc(seq=5, flow=FLOW_F, tcp_seq=200, length=250))
+        self.assertEqual((out.flow_case, out.raised), ("retransmit", 4))
+
+    def test_new_hole_replaces_old(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100))
+        self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=200, length=100))
+        self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=400, length=100))
+        self.assertEqual((self.flow().hole_lo, self.flow().hole_len, self.flow().hole_count), (300, 100, 2))
+        out = self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=100, length=100))
+        self.assertEqual(out.raised, 4)
+
+    def test_overlap(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=1000))
+        out = self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=500, length=1000))
+        self.assertEqual((out.flow_case, out.raised, self.flow().next_seq), ("overlap", 0, 1500))
+
+    def test_sequence_wraps(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0xFFFFFF00, length=0x100))
+        self.assertEqual(self.flow().next_seq, 0)
+        out = self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=0x10, length=0x10))
+        self.assertEqual((out.flow_case, out.event.size, self.flow().hole_lo), ("hole", 0x10, 0))
+        out = self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=0xFFFFFFF0, length=0x10))
+        self.assertEqual((out.flow_case, out.raised), ("retransmit", 4))
+
+    def test_acknowledgements(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, ack=0xFFFFFFF0, flags=m.SYN))
+        self.assertEqual(self.flow().high_ack, 0xFFFFFFF0)
+        self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=1, ack=0x10))
+        self.assertEqual(self.flow().high_ack, 0x10)
+        # behind, and ahead without the ACK flag, leave high_ack
+        self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=1, ack=0x8))
+        self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=1, ack=0x20, flags=m.PSH, length=5))
+        self.assertEqual((self.flow().high_ack, self.flow().dupack_count), (0x10, 0))
+        for step in range(3):
+            self.lane.process(desc(seq=5 + step, flow=FLOW_F, tcp_seq=6, ack=0x10))
+        self.assertEqual(self.flow().dupack_count, 3)
+        # data or FIN with the same ack is not a duplicate acknowledgement
+        self.lane.process(desc(seq=8, flow=FLOW_F, tcp_seq=6, ack=0x10, length=4, flags=DATA))
+        self.lane.process(desc(seq=9, flow=FLOW_F, tcp_seq=10, ack=0x10, flags=m.ACK | m.FIN))
+        self.assertEqual(self.flow().dupack_count, 3)
+        for step in range(20):
+            self.lane.process(desc(seq=10 + step, flow=FLOW_F, tcp_seq=11, ack=0x10))
+        self.assertEqual(self.flow().dupack_count, 15)
+
+    def test_flow_counters_saturate(self):
+        self.lane.process(desc(seq=0, flow=FLOW_F, tcp_seq=0, length=10))
+        for step in range(20):
+            self.lane.process(desc(seq=1 + step, flow=FLOW_F, tcp_seq=100 * step + 100, length=10))
+        self.assertEqual(self.flow().hole_count, 15)
+        for step in range(20):
+            self.lane.process(desc(seq=21 + step, flow=FLOW_F, tcp_seq=0, length=10))
+        self.assertEqual(self.flow().retx_count, 15)
+
+    def test_no_tcp(self):
+        out = self.lane.process(desc(seq=3))
+        self.assertEqual(out.flow_case, "")
+        self.assertFalse(any(entry.valid for ways in self.lane.flows for entry in ways))
+
+
+class Allocation(unittest.TestCase):
+    def setUp(self):
+        self.lane = m.Lane(0)
+        base = 0x12345 << 10 | 0x05 << 2
+        self.teids = [m.unmix(base + (n << 10)) for n in range(3)]
+
+    def test_victim_by_age(self):
+        a, b, c = self.teids
+        self.lane.process(desc(teid=a, seq=1, time=0x00200000))
+        self.lane.process(desc(teid=b, seq=1, time=0x00500000))
+        ways = self.lane.bearers[5]
+        self.assertEqual([w.tag for w in ways], [m.mix(a) >> 10, m.mix(b) >> 10])
+        # now 6: a idle 4, b idle 1
+        out = self.lane.process(desc(teid=c, seq=1, time=0x00600000))
+        self.assertEqual((out.bearer_state, out.bearer_way), ("new", 0))
+        # now 1 wraps: c idle 11, b idle 12
+        out = self.lane.process(desc(teid=a, seq=1, time=0x01100000))
+        self.assertEqual(out.bearer_way, 1)
+
+    def test_tie_takes_way_zero(self):
+        a, b, c = self.teids
+        self.lane.process(desc(teid=a, time=0x00300000))
+        self.lane.process(desc(teid=b, time=0x00300000))
+        self.assertEqual(self.lane.process(desc(teid=c, time=0x00300000)).bearer_way, 0)
+
+    def test_direction_is_part_of_tag(self):
+        a = self.teids[0]
+        self.lane.process(desc(teid=a, seq=10))
+        out = self.lane.process(desc(teid=a, seq=50, direction=1))
+        self.assertEqual((out.bearer_state, out.bearer_way), ("new", 1))
+
+    def test_eviction_starts_afresh(self):
+        a, b, c = self.teids
+        self.lane.process(desc(teid=a, seq=10, time=0x00100000))
+        self.lane.process(desc(teid=b, seq=10, time=0x00200000))
+        self.lane.process(desc(teid=c, seq=10, time=0x00300000))
+        out = self.lane.process(desc(teid=a, seq=20, time=0x00400000))
+        self.assertEqual((out.bearer_state, out.raised), ("new", 0))
+
+    def test_r13_flow_readout_is_whole_entry(self):
+        # Flow eviction replaces both halves of the way at once
+        analyzer = m.Analyzer()
+        teid = self.teids[0]
+        flows = [m.flow_id_for(3, tag) for tag in (1, 2, 3)]
+        for number, flow in enumerate(flows):
+            analyzer.process(desc(teid=teid, seq=number, flow=flow, tcp_seq=1000 * number, ack=77,
+                                  length=10, time=number << 20))
+        command = m.readout_command(0, 1, 0, 3)
+        self.assertEqual(command, 0x00D)
+        entry = m.Flow.unpack(analyzer.readout(command))
+        self.assertEqual(entry, m.Flow(valid=1, tag=3, next_seq=2010, high_ack=77, age=2))
+        words = analyzer.readout_words(command)
+        self.assertEqual(words[0] | words[1] << 32 | words[2] << 64 | words[3] << 96, entry.pack())
+        bearer_words = analyzer.readout_words(m.readout_command(0, 0, 0, 5))
+        self.assertEqual(bearer_words[2:], [0, 0])
+
+
+class ClassEnables(unittest.TestCase):
+    def test_disabled_class_still_updates(self):
+        lane = m.Lane(LANE)
+        lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100), class_en=0xE)
+        out = lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=0, length=100), class_en=0xE)
+        # a gap and a retransmit at once: the gap is raised, disabled, and nothing is sent
+        self.assertEqual((out.raised, out.flow_case, out.event), (1, "retransmit", None))
+        self.assertEqual(lane.bearers[BEARER_SET][0].gap_count, 1)
+        self.assertEqual(lane.flows[8][0].retx_count, 1)
+        out = lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=0, length=100), class_en=0x8)
+        self.assertEqual(out.event.cls, 4)
+
+    def test_analyzer_reset(self):
+        analyzer = m.Analyzer()
+        analyzer.class_en = 0x3
+        analyzer.process(desc(seq=1))
+        analyzer.reset()
+        self.assertEqual(analyzer.class_en, 0xF)
+        self.assertEqual(analyzer.readout(m.readout_command(LANE, 0, 0, BEARER_SET)), 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
