@@ -55,6 +55,7 @@
   "spec": "doc/interface.rst",
   "model": "model/tla_model.py",
   "macros": [
+    "tla_lane",
     "fakeregfile_128x64",
     "fakeram_256x64"
   ],

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan.
+A second review read the plan again later.
+Every finding below was worked as a concrete case, and the plan or the
+specification was changed where the case held.
+The last column names the bench run (``+test=NAME`` of ``tb/tla_tb.sv``),
+model test or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With ``evt_ready`` registered at the port, a ready pattern of 1, 0, 1
+       loses an event, and ready held high shows each event twice.
+       The safe registered form halves the port rate.
+     - serious
+     - ``evt_ready`` acts in the same cycle, only on the load enables of a
+       two-entry output skid; everything behind it sees a registered ready.
+     - ``random`` (seeds 1 and 2) with random ``evt_ready`` against the
+       model's event stream; ``stall`` drains at one event per clock
+   * - R2
+     - A bearer carries flows F1 and F2. GTP-U 101 (F1) is lost, 102 (F2)
+       reports the gap, and 103 (F1) then opens a TCP hole, so one loss is
+       reported twice.
+     - serious
+     - A transport-loss epoch in the bearer, stored by the flow; a hole is
+       radio or core loss only when the epochs match.
+     - ``tests/test_model.py``; ``directed``
+   * - R3
+     - GTP-U 501 arrives before 500; 501 moves the flow on and 500's segment
+       is then reported as an after-tap retransmit. A pure ACK matches the
+       retransmit rule too.
+     - serious
+     - TCP rows are skipped when the bearer is behind; retransmit needs
+       ``tcp_len`` above 0; TCP compares are modulo 2^32.
+     - ``tests/test_model.py`` (reorder, duplicate, pure ACK, FIN);
+       ``directed``; ``workload`` with 37% pure ACKs
+   * - R4
+     - An event leaves the lane FIFO in the cycle in which another descriptor
+       retires without one; a one-bit credit return loses a credit, and the
+       lane starves after 16 such cycles.
+     - serious
+     - ``req_credit`` is two bits wide and carries 0, 1 or 2 credits.
+     - ``credits``: events on every second descriptor with random
+       ``evt_ready``, ``CREDITS`` reads 16 per lane at every idle point
+   * - R5
+     - With ``SKID_DEPTH`` 1 and arbitration from the skid head only, a link
+       takes two descriptors in three cycles (667 permille).
+     - serious
+     - The crossbar takes the port register directly while the skid is
+       empty.
+     - ``make skid-sweep``: the workload at depths 1 to 4, each 1000 permille
+   * - R6
+     - ``evt_ready`` held low fills every event slot and the credits run out;
+       a readout waiting for a credit or behind events holds ``pready`` low
+       until the host drains events.
+     - serious
+     - A readout needs no credit, one is outstanding at a time, and it
+       returns on the lane's own rdo port.
+     - ``readout``: readouts of all four lanes with ``evt_ready`` held low
+   * - R7
+     - ``presetn`` alone during a readout; the late readout completes the
+       next access with the wrong data.
+     - serious
+     - ``presetn`` is synchronized into ``clk`` and clears the pending access;
+       an access carries a token. Because the token restarts at 0 on both
+       sides, a readout issued before the reset is also marked stale and
+       the next readout waits for it.
+     - ``apb_reset``: 36 timings and lengths of ``presetn`` during a
+       readout, each followed by an access in the first ``pclk`` cycle
+   * - R8
+     - After a long stall, event E51 bypasses into the staging ahead of E5
+       to E50, which sit in the macros.
+     - serious
+     - Bypass only while the macros hold no event and no macro read is in
+       flight.
+     - ``stall``: 11 stall lengths up to 700 events, events arriving at
+       release, exact order
+   * - R9
+     - Every horizontal cut of the west region is crossed by all four skid
+       heads (776 wires); in 30 um that is about 95% of the tracks after
+       derating.
+     - serious
+     - West region of about 40 um, confirmed at the first global route of
+       the top; M7 over the lanes may carry part of the bus.
+     - first global route of ``tla_top`` (congestion map and overflow in
+       ``runs/``); not yet run
+   * - R10
+     - The top has only vertical M7 over the lanes, so nets between the
+       west and east regions cannot cross a lane.
+     - minor
+     - A south channel under ``u_lane0``, at most 10 um, registered at both
+       ends.
+     - ``make check-floorplan`` (channel widths); global route of the top
+   * - R11
+     - A gated register bank with synchronous reset, enabled only by its
+       write strobe, is never clocked in reset, so control outputs stay
+       unknown.
+     - minor
+     - A gated bank with reset flops is enabled during reset too.
+     - four-state Icarus simulation after reset; not yet written as a
+       project script
+   * - R12
+     - 48 lost segments of 1,460 bytes make a 70,080-byte hole, which a
+       16-bit size reports as 4,544.
+     - minor
+     - Event sizes saturate at 65,535.
+     - ``tests/test_model.py``; ``directed``
+   * - R13
+     - A flow entry read as two separate readouts straddles an eviction and
+       mixes two flows.
+     - minor
+     - One readout returns the whole entry, two beats on rdo.
+     - ``hazard``: flow and bearer readouts while the set is evicted
+   * - S1
+     - A segment lost before the tap opens a hole; its later retransmission
+       lies below ``next_seq`` and is reported as an after-tap retransmit,
+       although the tap never saw it.
+     - serious
+     - The flow keeps the open hole (16 bits of its start and its length);
+       a segment inside it fills it and raises no event. A new hole replaces
+       an open one, and only 16 bits of the start are kept, so a segment 64
+       KB below can be taken for a fill (a stated limit).
+     - ``tests/test_model.py``; ``directed``
+   * - S2
+     - A tunnel without GTP-U sequence numbers raises radio and core holes,
+       and a bearer first seen without a sequence number raises a false gap
+       at its first numbered packet.
+     - serious
+     - A ``seq_valid`` bit in the bearer; gaps, radio and core holes need
+       ``gtp_s`` and ``seq_valid`` already set.
+     - ``tests/test_model.py``; ``directed``
+   * - S3
+     - GTP-U 12 (flow G) is a gap, 11 (flow F) is behind and yet refreshes
+       F's epoch, so F's next in-order segment shows a false radio hole.
+     - serious
+     - The flow's epoch changes only when its TCP rows run and the segment
+       starts at or ahead of ``next_seq`` or extends beyond it.
+     - ``tests/test_model.py``; ``directed``
+   * - P1
+     - During initialization ``STATUS.ready`` can never be read as 0,
+       because every access to a ``clk`` register fails then.
+     - minor
+     - None in the logic; the interface says that the host polls
+       ``STATUS`` until a read completes without error.
+     - ``clk_reset``
+   * - P2
+     - The four 64-bit rdo buses run down the west region to the APB slave
+       beside the crossbar heads, adding about 260 wires to the busiest cut.
+     - minor
+     - Open until the first global route of the top; merging the buses as
+       they pass down the region is the fallback.
+     - first global route of ``tla_top``; not yet run
