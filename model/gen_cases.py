@@ -2,6 +2,7 @@
 """Writes the testbench vectors in tests/cases from the reference model."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -23,6 +24,8 @@ DESC_BASE = 0x3000
 DESC_MAX = 0x2000
 EVT_BASE = 0xB000
 EVT_MAX = 0x1000
+TEMPLATE_BASE = 0xF000
+TEMPLATE_MAX = 0x0400
 
 # Bench commands
 OP_WAIT = 1
@@ -41,6 +44,8 @@ OP_WAIT_READY = 13
 OP_FIGURES = 14
 OP_PHASE = 15
 OP_EXPECT_STALL = 16
+OP_BURST = 17
+OP_BURST_STOP = 18
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -57,6 +62,7 @@ WRITE_IN_FLIGHT = 2
 TEST_MODE = 4
 RESET_WRITE = 8
 NO_FIRST_ACCESS = 16
+SHORT_PULSE = 32
 
 # Readout flags
 READ_BACK_COMMAND = 1
@@ -93,9 +99,12 @@ class Case:
     def __init__(self, name, seed=1):
         self.name = name
         self.rng = random.Random(f"{name}-{seed}")
+        self.noise = random.Random(f"{name}-{seed}-noise")
         self.model = m.Analyzer()
         self.links = [[] for _ in range(m.LANES)]
         self.events = [[] for _ in range(m.LANES)]
+        self.templates = [[] for _ in range(m.LANES)]
+        self.burst_total = 0
         self.commands = []
         self.candidates = []
         self.resets = 0
@@ -268,6 +277,11 @@ class Case:
         self.command(OP_PCLK_RESET, a=low_pclk, b=delay, c=flags, d=address, e=data)
         self.budget += 20 * low_pclk + delay + 100
 
+    def short_pclk_reset(self, offset_ps, width_ps, delay, flags=0, address=0, data=0):
+        self.command(OP_PCLK_RESET, a=width_ps | offset_ps << 16, b=delay, c=flags | SHORT_PULSE, d=address,
+                     e=data)
+        self.budget += delay + 100
+
     def expect_stall(self):
         self.command(OP_EXPECT_STALL)
 
@@ -276,6 +290,48 @@ class Case:
 
     def figures(self, skip, window):
         self.command(OP_FIGURES, a=skip, b=window)
+
+    def burst(self, templates, count=0):
+        """The bench repeats each link's template for count descriptors, or until stop_bursts when 0.
+
+        A pass over the templates must leave the tables as they were, so that every pass raises the same
+        events. A burst without a count can stop anywhere, so there each descriptor alone must do so."""
+        for link, descs in templates.items():
+            assert descs and (count == 0 or count % len(descs) == 0), (self.name, link)
+            for desc in descs:
+                owner = self.teid_link.setdefault(desc.teid, link)
+                assert owner == link, f"{self.name}: teid {desc.teid:#x} on links {owner} and {link}"
+                lane, bearer_set, _ = m.bearer_index(desc.teid, desc.dir)
+                self.claim((lane, 0, bearer_set), link)
+                if desc.tcp_valid:
+                    self.claim((lane, 1, m.flow_index(desc.flow_id)[0]), link)
+
+        before = copy.deepcopy([(lane.bearers, lane.flows) for lane in self.model.lanes])
+        starts = {}
+        for link, descs in templates.items():
+            starts[link] = len(self.templates[link])
+            for desc in descs:
+                out = self.model.process(desc)
+                assert out.event is None or out.event.lane == self.model.lane_of(desc.teid)
+                self.templates[link].append((desc, out.event))
+                if count == 0:
+                    assert out.event is None, self.name
+                    assert [(lane.bearers, lane.flows) for lane in self.model.lanes] == before, self.name
+            assert len(self.templates[link]) <= TEMPLATE_MAX, (self.name, link)
+        assert [(lane.bearers, lane.flows) for lane in self.model.lanes] == before, self.name
+
+        for link, descs in templates.items():
+            self.command(OP_BURST, select=link, a=count, b=starts[link], c=len(descs))
+            if count:
+                passes = count // len(descs)
+                self.summary["events"] += passes * sum(event is not None for _, event in
+                                                       self.templates[link][starts[link]:])
+                self.burst_total += count
+        self.budget += 2 * count
+
+    def stop_bursts(self, links=range(m.LANES)):
+        for link in links:
+            self.command(OP_BURST_STOP, select=link)
 
     def start(self):
         self.wait_ready()
@@ -319,9 +375,11 @@ class Case:
             len(self.commands) | len(self.candidates) << 32 | cycles << 64,
             sum(len(descs) << (32 * link) for link, descs in enumerate(self.links)),
             sum(len(events) << (32 * link) for link, events in enumerate(self.events)),
+            sum(len(words) << (32 * link) for link, words in enumerate(self.templates)),
         ]
         lines = ["// Written by model/gen_cases.py, do not edit: run make vectors"]
-        lines.append(f"// {self.name}: {total_desc} descriptors, {self.summary['events']} events, "
+        repeated = f" and {self.burst_total} repeated" if self.burst_total else ""
+        lines.append(f"// {self.name}: {total_desc} descriptors{repeated}, {self.summary['events']} events, "
                      f"{len(self.commands)} commands, {len(self.candidates)} readout values")
 
         def section(base, words):
@@ -338,6 +396,8 @@ class Case:
             section(EVT_BASE + link * EVT_MAX,
                     [event.pack() | index << 64 | resets << 96 | int(timed) << 104
                      for event, index, resets, timed in self.events[link]])
+            section(TEMPLATE_BASE + link * TEMPLATE_MAX,
+                    [desc.pack() | (event.pack() if event else 0) << 192 for desc, event in self.templates[link]])
         path = os.path.join(CASES, f"{self.name}.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -405,13 +465,41 @@ class Clock:
         return self.time
 
 
-def packet(tunnel, time, gtp=None, flow=None, record=None, ack=None, flags=None, reserved=0):
-    """Descriptor for tunnel; gtp is a sequence number, None for gtp_s = 0."""
+def noise_fields(tunnel, flow=None):
+    """TCP fields for a packet without a segment, which the lane must ignore.
+
+    Most name a live flow of the tunnel with a sequence number that would be in order, open a hole or
+    look like a retransmit, so that taking them for a segment shows in the events."""
+    rng = tunnel.case.noise
+    if flow is None and tunnel.flows and rng.random() < 0.6:
+        flow = rng.choice(tunnel.flows)
+    if flow is not None:
+        flow_id, base, ack = flow.flow_id, flow.next_seq, flow.ack
+    else:
+        flow_id, base, ack = rng.getrandbits(20), rng.getrandbits(32), rng.getrandbits(32)
+    offset = rng.choice((0, rng.randint(1, 3000), rng.randint(1, 1 << 20), -rng.randint(1, 3000),
+                         rng.getrandbits(32)))
+    return {
+        "flow_id": flow_id,
+        "tcp_seq": (base + offset) & m.MASK32,
+        "tcp_ack": (ack + rng.choice((0, rng.randint(1, 4000), rng.getrandbits(32)))) & m.MASK32,
+        "tcp_len": rng.choice((0, 1460, rng.randint(1, 1460), rng.getrandbits(16))),
+        "tcp_flags": rng.choice((m.ACK | m.PSH, m.ACK, rng.getrandbits(8))),
+    }
+
+
+def packet(tunnel, time, gtp=None, flow=None, record=None, ack=None, flags=None, reserved=0, noise=None):
+    """Descriptor for tunnel; gtp is a sequence number, None for gtp_s = 0.
+
+    Without a flow the TCP fields carry noise, given or drawn, and tcp_valid stays 0."""
     desc = m.Descriptor(teid=tunnel.teid, dir=tunnel.dir, timestamp=time, reserved=reserved)
     if gtp is not None:
         desc.gtp_seq = gtp
         desc.gtp_s = 1
-    if flow is not None:
+    if flow is None:
+        for name, value in (noise or noise_fields(tunnel)).items():
+            setattr(desc, name, value)
+    else:
         seq, length, record_flags = record
         desc.tcp_valid = 1
         desc.flow_id = flow.flow_id
@@ -829,7 +917,120 @@ def hazards():
         case.wait_idle()
     check_idle_state(case)
     case.readout_all(touched(case, links=[link]), limit=12)
+
+    # Each link alone in its lane, so that the lane sees the link's order
+    case.phase(5)
+    since = case.pending()
+    for link in range(m.LANES):
+        neighbours(case, link, link, Clock(rng, 1 << 16))
+    case.sync()
+    check_idle_state(case)
+    case.readout_all(touched(case, since=since), limit=64)
     return case
+
+
+def free_sets(case, link, lane, table, count):
+    """Sets of one link with both ways still invalid in the lane, table 0 for bearers and 1 for flows."""
+    total = 64 if table == 0 else 32
+    ways = case.model.lanes[lane].bearers if table == 0 else case.model.lanes[lane].flows
+    sets = [4 * j + link for j in range(total) if not any(entry.valid for entry in ways[4 * j + link])]
+    assert len(sets) >= count, (case.name, link, lane, table)
+    return case.rng.sample(sets, count)
+
+
+def stamp(rng, now):
+    """A timestamp whose bits 23:20 are now."""
+    return rng.getrandbits(32) & ~(0xF << 20) | now << 20
+
+
+def neighbours(case, link, lane, clock):
+    """Requests that depend on a write one to four requests ahead in the same lane."""
+    rng = case.rng
+    bearer_sets = free_sets(case, link, lane, 0, 10)
+    flow_sets = free_sets(case, link, lane, 1, 11)
+    main = Tunnel(case, link, lane, bearer_sets[0])
+    for flow_set in flow_sets[:2]:
+        main.add_flow(flow_set)
+    filler = Tunnel(case, link, lane, bearer_sets[1])
+    filler.add_flow(flow_sets[2])
+
+    def segment(tunnel, flow, time=None, length=1000, lose=0):
+        for _ in range(lose):
+            flow.segment(length, lose=True)
+        desc = packet(tunnel, clock() if time is None else time, tunnel.take_gtp(), flow, flow.segment(length))
+        case.send(link, desc)
+
+    def fill(count):
+        for step in range(count):
+            if step % 2:
+                case.send(link, packet(filler, clock(), filler.take_gtp()))
+            else:
+                segment(filler, filler.flows[0])
+
+    for flow in main.flows:
+        segment(main, flow)
+
+    # A packet without TCP that names a live flow, one to four requests ahead of that flow's next segment
+    for distance in (1, 2, 3, 4, 4, 3, 2, 1):
+        for flow in main.flows:
+            for offset in (rng.randint(1, 5000), -rng.randint(1, 900), 0):
+                noise = noise_fields(main, flow)
+                noise["tcp_seq"] = (flow.next_seq + offset) & m.MASK32
+                noise["tcp_len"] = rng.choice((100, 1000, 1460))
+                case.send(link, packet(main, clock(), main.take_gtp(), noise=noise))
+                fill(distance - 1)
+                segment(main, flow, lose=int(offset == 0))
+
+    # The same with an unknown flow of the same set, half of them with a transport gap
+    for distance in (1, 2, 3, 4):
+        for flow in main.flows:
+            flow_set, _ = m.flow_index(flow.flow_id)
+            stranger = m.flow_id_for(flow_set, rng.getrandbits(13))
+            if stranger == flow.flow_id:
+                continue
+            noise = noise_fields(main)
+            noise["flow_id"] = stranger
+            case.send(link, packet(main, clock(), main.take_gtp(skip=distance % 2), noise=noise))
+            fill(distance - 1)
+            segment(main, flow)
+
+    # Victims chosen by the age of an entry written one to four requests earlier. Ways hold now 3 and 5,
+    # the older one is used again at now 9, and a new key at now 10 must then evict the other way.
+    for number, distance in enumerate((1, 2, 3, 4)):
+        bearer_set = bearer_sets[2 + 2 * number]
+        flow_set = flow_sets[3 + 2 * number]
+        older, newer, incoming = (Tunnel(case, link, lane, bearer_set) for _ in range(3))
+        for tunnel in (older, newer, incoming):
+            tunnel.add_flow(flow_set)
+        segment(older, older.flows[0], time=stamp(rng, 3))
+        segment(newer, newer.flows[0], time=stamp(rng, 5))
+        fill(6)
+        segment(older, older.flows[0], time=stamp(rng, 9))
+        fill(distance - 1)
+        out = case.send(link, packet(incoming, stamp(rng, 10), incoming.take_gtp(), incoming.flows[0],
+                                     incoming.flows[0].segment(500)))
+        assert (out.bearer_state, out.bearer_way, out.flow_case, out.flow_way) == ("new", 1, "new", 1)
+
+        # The evicted key comes back behind the survivors, so that ages 9 and 10 decide again
+        segment(newer, newer.flows[0], time=stamp(rng, 11))
+        fill(distance - 1)
+        segment(older, older.flows[0], time=stamp(rng, 12))
+
+    # The same decisions for the flow table alone, in one bearer
+    for number, distance in enumerate((1, 2, 3, 4)):
+        flow_set = flow_sets[4 + 2 * number]
+        owner = Tunnel(case, link, lane, bearer_sets[3 + 2 * number])
+        older, newer, incoming = (owner.add_flow(flow_set) for _ in range(3))
+        segment(owner, older, time=stamp(rng, 14))
+        segment(owner, newer, time=stamp(rng, 0))
+        fill(6)
+        segment(owner, older, time=stamp(rng, 4))
+        fill(distance - 1)
+        segment(owner, incoming, time=stamp(rng, 5))
+        segment(owner, newer, time=stamp(rng, 6))
+
+    for _ in range(60):
+        case.send(link, wild_packet(case, rng.choice((main, filler)), clock(), rng))
 
 
 def directed():
@@ -873,6 +1074,7 @@ def directed():
     def tunnel(link, lane, direction=0, flows=2, gtp_s=True, tag=None):
         number = set_number[link]
         set_number[link] += 1
+        assert number < 64, (link, number)
         made = Tunnel(case, link, lane, 4 * number + link, direction, gtp_s, tag)
         for flow_number in range(flows):
             made.add_flow(flow_sets[link][(2 * number + flow_number) % 32], isn=0)
@@ -1035,6 +1237,47 @@ def directed():
         case.apb_read(m.REG_CLASS_EN, enables, 0xF)
     case.set_class_en(0xF)
     check_idle_state(case)
+
+    # Every CLASS_EN value in every lane, with each loss class in both directions
+    case.phase(6)
+    since = case.pending()
+    for enables in (0x4, 0xB, 0x2, 0xD, 0x0, 0xF, 0x1, 0xE, 0x8, 0x7, 0x3, 0xC, 0x5, 0xA, 0x6, 0x9):
+        case.set_class_en(enables)
+        for link in range(m.LANES):
+            for direction in (0, 1):
+                t = tunnel(link, (link + enables) % m.LANES, direction=direction)
+                send(link, t, 1, 0, 0, 100)
+                send(link, t, 3, 0, 100, 100)
+                send(link, t, 4, 0, 500, 100)
+                send(link, t, 5, 0, 200, 100)
+                send(link, t, 6, 0, 200, 100)
+                # a gap and a hole in one descriptor
+                send(link, t, 8, 0, 900, 100)
+                send(link, t, 9, 1, 0, 100)
+                send(link, t, 10, 1, 300, 50)
+                send(link, t, 10, 1, 350, 50)
+                send(link, t, 11, 0, 1000, 100)
+        case.sync()
+        case.apb_read(m.REG_CLASS_EN, enables, 0xF)
+    case.set_class_en(0xF)
+    check_idle_state(case)
+    case.readout_all(touched(case, since=since), limit=24)
+
+    # Holes whose size has one bit set at each of bits 16 to 30, and sizes around 65,535
+    case.phase(7)
+    since = case.pending()
+    sizes = [1 << bit for bit in range(16, 31)] + [0xFFFE, 0xFFFF, 0x10000, 0x10001, 0x1FFFF, 0x7FFFFFFF]
+    for link in range(m.LANES):
+        for direction in (0, 1):
+            t = tunnel(link, link, direction=direction)
+            seq = rng.getrandbits(32)
+            send(link, t, 0, 0, seq, 100)
+            for number, size in enumerate(sizes):
+                seq = (seq + 100 + size) & m.MASK32
+                out = send(link, t, number + 1, 0, seq, 100)
+                assert out.event.size == min(size, 0xFFFF)
+    finish(since)
+    check_idle_state(case)
     return case
 
 
@@ -1078,7 +1321,59 @@ def credits():
         case.evt_mode(READY_RANDOM, permille)
         case.sync()
         check_idle_state(case)
+
+    # Every link past 65,536 descriptors and class 1 past 65,536 events, so that the upper halves of
+    # DESC_COUNT and EVT_COUNT0 count
+    case.phase(7)
+    case.evt_mode(READY_HIGH)
+    templates, gap_bearers = counter_templates(case)
+    case.sync()
+    case.burst(templates, count=1 << 16)
+    case.wait_idle()
+    check_idle_state(case)
+    case.readout_all(gap_bearers)
     return case
+
+
+def counter_templates(case):
+    """Templates for an idle-free stretch with one event per clock, all from link 0.
+
+    At step i link l sends to lane (l + i) mod 4, so the four links never meet in a lane. Link 0 visits a
+    bearer in every lane four times per pass, each time a quarter of the GTP-U space ahead, which is a
+    gap of 16,383 packets that brings next_seq back after four visits. The other links send old pure
+    ACKs, which only touch the age."""
+    rng = case.rng
+    now = 0x6
+    templates = {}
+    gap_bearers = []
+
+    gaps = {}
+    for lane in range(m.LANES):
+        bearer_set = free_sets(case, 0, lane, 0, 1)[0]
+        tunnel = Tunnel(case, 0, lane, bearer_set, direction=lane & 1)
+        base = rng.getrandbits(16)
+        sequence = [(base + 0x4000 * step) & m.MASK16 for step in range(4)]
+        case.send(0, packet(tunnel, stamp(rng, now), sequence[3]))
+        # gap_count saturates after 63 gaps, and from then on a pass leaves the entry as it was
+        for _ in range(16):
+            for gtp in sequence:
+                assert case.send(0, packet(tunnel, stamp(rng, now), gtp)).event.size == 0x3FFF
+        gaps[lane] = (tunnel, sequence)
+        gap_bearers.append((lane, 0, 0, bearer_set))
+    templates[0] = [packet(gaps[step % 4][0], stamp(rng, now), gaps[step % 4][1][step // 4])
+                    for step in range(16)]
+
+    for link in range(1, m.LANES):
+        templates[link] = []
+        for step in range(4):
+            lane = (link + step) % m.LANES
+            tunnel = Tunnel(case, link, lane, free_sets(case, link, lane, 0, 1)[0])
+            flow = tunnel.add_flow(free_sets(case, link, lane, 1, 1)[0])
+            case.send(link, packet(tunnel, stamp(rng, now), tunnel.take_gtp(), flow, flow.segment(800)))
+            record = ((flow.next_seq - 10) & m.MASK32, 0, m.ACK)
+            templates[link].append(packet(tunnel, stamp(rng, now), None, flow, record,
+                                          ack=(flow.ack - 5) & m.MASK32))
+    return templates, gap_bearers
 
 
 def readouts():
@@ -1165,6 +1460,35 @@ def readouts():
     case.wait_idle()
     check_idle_state(case)
     case.readout_all(stable)
+
+    # Readouts behind four links that stream into one lane. The crossbar grants links 0 to 3 in turn and
+    # the readout right after link 3, so a readout of link k's entries meets its write 4 - k requests ahead
+    # (WB, EM, CL and UP for k = 0 to 3). The streams rewrite their entries unchanged, so every readout
+    # has one expected value.
+    case.phase(4)
+    case.evt_mode(READY_HIGH)
+    for lane in range(m.LANES):
+        now = (0x4, 0x9, 0x0, 0xD)[lane]
+        way = lane % 2
+        streams = {}
+        entries = []
+        for link in range(m.LANES):
+            bearer_set = free_sets(case, link, lane, 0, 1)[0]
+            flow_set = free_sets(case, link, lane, 1, 1)[0]
+            for _ in range(way + 1):
+                tunnel = Tunnel(case, link, lane, bearer_set)
+                flow = tunnel.add_flow(flow_set)
+                case.send(link, packet(tunnel, stamp(rng, now), tunnel.take_gtp(), flow, flow.segment(600)))
+            record = ((flow.next_seq - 10) & m.MASK32, 0, m.ACK)
+            streams[link] = [packet(tunnel, stamp(rng, now), None, flow, record, ack=(flow.ack - 5) & m.MASK32)]
+            entries += [(lane, 0, way, bearer_set), (lane, 1, way, flow_set)]
+        case.sync()
+        case.burst(streams)
+        for entry in entries:
+            case.readout(*entry)
+        case.stop_bursts()
+        case.wait_idle()
+    check_idle_state(case)
     return case
 
 
@@ -1227,6 +1551,21 @@ def apb_resets():
     case.pclk_reset(3, 7, ACCESS_IN_FLIGHT, m.REG_CLASS_EN)
     case.apb_read(m.REG_CLASS_EN, 0xF, 0xF)
     case.readout(*entries[0])
+
+    # presetn pulses shorter than a pclk period: inside one low phase of clk, across one rising clk edge,
+    # and across a few
+    pulses = [(delay, offset, width) for delay in range(0, 36, 3)
+              for offset, width in ((50, 400), (300, 450), (150, 2500))]
+    rng.shuffle(pulses)
+    for number, (delay, offset, width) in enumerate(pulses):
+        case.phase(51 + number)
+        aborted = entries[number % len(entries)]
+        following = entries[(number + 5) % len(entries)]
+        case.short_pclk_reset(offset, width, delay, ACCESS_IN_FLIGHT | WRITE_IN_FLIGHT, m.REG_RDO_CMD,
+                              m.readout_command(*aborted))
+        if number % 2:
+            case.apb_read(m.REG_STATUS, 1, 1)
+        case.readout(*following)
     case.wait_idle()
     check_idle_state(case)
     return case

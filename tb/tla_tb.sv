@@ -4,13 +4,15 @@
 module tla_tb;
 
   // Case file layout, in 256-bit words
-  localparam int WORDS = 'hF000;
+  localparam int WORDS = 'h10000;
   localparam int CMD_BASE = 'h0010;
   localparam int RDO_BASE = 'h1000;
   localparam int DESC_BASE = 'h3000;
   localparam int DESC_MAX = 'h2000;
   localparam int EVT_BASE = 'hB000;
   localparam int EVT_MAX = 'h1000;
+  localparam int TEMPLATE_BASE = 'hF000;
+  localparam int TEMPLATE_MAX = 'h0400;
   localparam int MAX_RESETS = 8;
 
   // Commands
@@ -30,6 +32,8 @@ module tla_tb;
   localparam int OP_FIGURES = 14;
   localparam int OP_PHASE = 15;
   localparam int OP_EXPECT_STALL = 16;
+  localparam int OP_BURST = 17;
+  localparam int OP_BURST_STOP = 18;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -43,6 +47,7 @@ module tla_tb;
   localparam int TEST_MODE = 4;
   localparam int RESET_WRITE = 8;
   localparam int NO_FIRST_ACCESS = 16;
+  localparam int SHORT_PULSE = 32;
   localparam int READ_BACK_COMMAND = 1;
 
   // APB map
@@ -129,6 +134,7 @@ module tla_tb;
   longint max_cycles = 0;
   int n_desc [4];
   int n_evt [4];
+  int n_template [4];
   int desc_first [4][MAX_RESETS + 1];
   int evt_first [4][MAX_RESETS + 1];
   int desc_limit [4][MAX_RESETS];
@@ -156,6 +162,15 @@ module tla_tb;
   int accept_cycle [4][DESC_MAX];
   int desc_count [4];
   longint first_accept = -1;
+
+  // Repeated templates
+  int burst_left [4];
+  int burst_start [4];
+  int burst_length [4];
+  int burst_index [4];
+  bit offer_burst [4];
+  int burst_expect [4][4];
+  int burst_slot [4][4];
 
   // Events
   int evt_mode = READY_HIGH;
@@ -193,6 +208,24 @@ module tla_tb;
     return vectors[EVT_BASE + link * EVT_MAX + index];
   endfunction
 
+  // Template words hold the descriptor in bits 191:0 and its event, if any, in bits 255:192
+  function automatic logic [255:0] template_word(input int link, input int index);
+    return vectors[TEMPLATE_BASE + link * TEMPLATE_MAX + burst_start[link] + index];
+  endfunction
+
+  function automatic bit template_event(input logic [255:0] word, input int lane);
+    return word[194:192] != 3'd0 && int'(word[197:196]) == lane;
+  endfunction
+
+  function automatic int next_template_event(input int link, input int lane, input int from);
+    for (int step = 0; step < burst_length[link]; step++) begin
+      int index = (from + step) % burst_length[link];
+      if (template_event(template_word(link, index), lane))
+        return index;
+    end
+    return -1;
+  endfunction
+
   function automatic int desc_gap(input int link, input int index);
     logic [255:0] word;
     if (index >= n_desc[link])
@@ -227,6 +260,7 @@ module tla_tb;
     for (int link = 0; link < 4; link++) begin
       n_desc[link] = int'(vectors[1][32 * link +: 32]);
       n_evt[link] = int'(vectors[2][32 * link +: 32]);
+      n_template[link] = int'(vectors[3][32 * link +: 32]);
     end
     if (n_cmd == 0)
       fail($sformatf("no commands in %s", case_path));
@@ -241,6 +275,12 @@ module tla_tb;
         for (int r = 0; r <= int'(word[215:208]); r++)
           desc_first[link][r] = i;
         teid = word[31:0];
+        if (link_of.exists(teid) && link_of[teid] != link)
+          fail($sformatf("teid %h is on links %0d and %0d", teid, link_of[teid], link));
+        link_of[teid] = link;
+      end
+      for (int i = 0; i < n_template[link]; i++) begin
+        teid = vectors[TEMPLATE_BASE + link * TEMPLATE_MAX + i][31:0];
         if (link_of.exists(teid) && link_of[teid] != link)
           fail($sformatf("teid %h is on links %0d and %0d", teid, link_of[teid], link));
         link_of[teid] = link;
@@ -260,6 +300,7 @@ module tla_tb;
       evt_count[link] = 0;
       desc_data[link] = '0;
     end
+    stop_all_bursts();
     first_lane_events();
     loaded = 1'b1;
   endtask
@@ -286,7 +327,9 @@ module tla_tb;
     logic [255:0] word;
     for (int link = 0; link < 4; link++)
       for (int lane = 0; lane < 4; lane++)
-        if (next_evt[link][lane] < evt_limit(link)) begin
+        if (burst_expect[link][lane] > 0) begin
+          return 1'b1;
+        end else if (next_evt[link][lane] < evt_limit(link)) begin
           word = evt_word(link, next_evt[link][lane]);
           if (int'(word[95:64]) < next_desc[link])
             return 1'b1;
@@ -374,7 +417,12 @@ module tla_tb;
   task automatic drive_links();
     logic [255:0] word;
     for (int link = 0; link < 4; link++) begin
-      if (accept_pending[link]) begin
+      if (accept_pending[link] && offer_burst[link]) begin
+        accept_pending[link] = 1'b0;
+        offer_burst[link] = 1'b0;
+        burst_taken(link);
+        desc_valid[link] = 1'b0;
+      end else if (accept_pending[link]) begin
         accept_pending[link] = 1'b0;
         accept_cycle[link][next_desc[link]] = int'(cycle);
         if (first_accept < 0)
@@ -389,6 +437,13 @@ module tla_tb;
 
       if (!rst_n) begin
         desc_valid[link] = 1'b0;
+      end else if (!desc_valid[link] && burst_left[link] != 0) begin
+        word = template_word(link, burst_index[link]);
+        desc_valid[link] = 1'b1;
+        desc_data[link] = word[191:0];
+        offer_burst[link] = 1'b1;
+        if (burst_left[link] > 0)
+          burst_left[link]--;
       end else if (!desc_valid[link] && next_desc[link] < gate[link]
                    && next_desc[link] < desc_limit[link][resets]) begin
         if (idle_left[link] > 0) begin
@@ -407,6 +462,43 @@ module tla_tb;
 
       if (rst_n && desc_valid[link] && desc_ready[link] === 1'b1)
         accept_pending[link] = 1'b1;
+    end
+  endtask
+
+  task automatic burst_taken(input int link);
+    logic [255:0] word = template_word(link, burst_index[link]);
+    for (int lane = 0; lane < 4; lane++)
+      if (template_event(word, lane))
+        burst_expect[link][lane]++;
+    burst_index[link] = (burst_index[link] + 1) % burst_length[link];
+    desc_count[link]++;
+    total_desc++;
+    last_progress = cycle;
+  endtask
+
+  // A count of 0 repeats the template until OP_BURST_STOP
+  task automatic start_burst(input int link, input int count, input int start, input int length);
+    if (length < 1 || start + length > n_template[link])
+      fail($sformatf("template words %0d to %0d of link %0d are not in the case file", start,
+                     start + length - 1, link));
+    if (next_desc[link] < gate[link] && next_desc[link] < desc_limit[link][resets])
+      fail($sformatf("burst on link %0d while its own descriptors are still gated", link));
+    burst_start[link] = start;
+    burst_length[link] = length;
+    burst_index[link] = 0;
+    burst_left[link] = count == 0 ? -1 : count;
+    for (int lane = 0; lane < 4; lane++) begin
+      burst_expect[link][lane] = 0;
+      burst_slot[link][lane] = next_template_event(link, lane, 0);
+    end
+  endtask
+
+  task automatic stop_all_bursts();
+    for (int link = 0; link < 4; link++) begin
+      burst_left[link] = 0;
+      offer_burst[link] = 1'b0;
+      for (int lane = 0; lane < 4; lane++)
+        burst_expect[link][lane] = 0;
     end
   endtask
 
@@ -459,6 +551,10 @@ module tla_tb;
     if (!link_of.exists(value[37:6]))
       fail($sformatf("event for a teid that no link sent: %s", event_text(value)));
     link = link_of[value[37:6]];
+    if (burst_expect[link][lane] > 0) begin
+      take_burst_event(link, lane, value);
+      return;
+    end
     position = next_evt[link][lane];
     if (position >= evt_limit(link))
       fail($sformatf("unexpected event from link %0d: %s", link, event_text(value)));
@@ -479,6 +575,19 @@ module tla_tb;
         max_latency = int'(head_cycle) - accept_cycle[link][index];
     end
     next_evt[link][lane] = lane_event(link, lane, position + 1);
+    total_events++;
+    last_progress = cycle;
+  endtask
+
+  task automatic take_burst_event(input int link, input int lane, input logic [63:0] value);
+    int slot = burst_slot[link][lane];
+    logic [255:0] word = template_word(link, slot);
+    if (value !== word[255:192])
+      fail($sformatf("event of template word %0d on link %0d: got %s, expected %s", burst_start[link] + slot,
+                     link, event_text(value), event_text(word[255:192])));
+    burst_expect[link][lane]--;
+    burst_slot[link][lane] = next_template_event(link, lane, slot + 1);
+    evt_count[value[2:0] - 1]++;
     total_events++;
     last_progress = cycle;
   endtask
@@ -615,7 +724,8 @@ module tla_tb;
 
   function automatic bit all_taken();
     for (int link = 0; link < 4; link++)
-      if (next_desc[link] < gate[link] && next_desc[link] < desc_limit[link][resets])
+      if ((next_desc[link] < gate[link] && next_desc[link] < desc_limit[link][resets])
+          || burst_left[link] != 0 || offer_burst[link])
         return 1'b0;
     return !events_outstanding();
   endfunction
@@ -653,6 +763,7 @@ module tla_tb;
       next_desc[link] = desc_first[link][resets];
       idle_left[link] = desc_gap(link, next_desc[link]);
     end
+    stop_all_bursts();
     first_lane_events();
     held_valid = 1'b0;
     drain_left = 0;
@@ -755,15 +866,22 @@ module tla_tb;
       @(posedge pclk);
     end
     repeat (delay) @(negedge clk);
-    #0.2;
+    if (flags & SHORT_PULSE)
+      #(real'(low_pclk >> 16) / 1000.0);
+    else
+      #0.2;
     access_generation++;
     presetn = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
 
-    // The next access starts in the first pclk cycle after the release
-    repeat (low_pclk) @(negedge pclk);
+    // The next access starts in the first pclk cycle after the release. A short pulse is given in ps, with
+    // its offset from the falling clk edge in the upper half of low_pclk.
+    if (flags & SHORT_PULSE)
+      #(real'(low_pclk & 'hFFFF) / 1000.0);
+    else
+      repeat (low_pclk) @(negedge pclk);
     presetn = 1'b1;
     apb_free_at = $realtime;
     if (flags & TEST_MODE) begin
@@ -834,6 +952,8 @@ module tla_tb;
       OP_FIGURES: figures(int'(a), int'(b));
       OP_PHASE: phase = int'(a);
       OP_EXPECT_STALL: expect_stall();
+      OP_BURST: start_burst(select, int'(a), int'(b), int'(c));
+      OP_BURST_STOP: burst_left[select] = 0;
       default: fail($sformatf("unknown command %0d", op));
     endcase
   endtask

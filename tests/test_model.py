@@ -328,6 +328,30 @@ class FlowCases(unittest.TestCase):
         self.assertEqual(out.flow_case, "")
         self.assertFalse(any(entry.valid for ways in self.lane.flows for entry in ways))
 
+    def test_tcp_fields_ignored_without_tcp_valid(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100))
+        before = self.flow()
+        # F's flow_id with a sequence number that would open a hole, then one that would be a retransmit
+        for seq, tcp_seq in ((2, 5000), (3, 0)):
+            noise = desc(seq=seq, flow=FLOW_F, tcp_seq=tcp_seq, length=100, ack=0x1234, flags=0xFF)
+            noise.tcp_valid = 0
+            out = self.lane.process(noise)
+            self.assertEqual((out.flow_case, out.raised), ("", 0))
+        self.assertEqual(self.flow(), before)
+        out = self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=100, length=100))
+        self.assertEqual((out.flow_case, out.raised), ("in_order", 0))
+
+    def test_hole_size_bits(self):
+        # one bit set at each of bits 16 to 30, and the sizes around 65,535
+        sizes = [1 << bit for bit in range(16, 31)] + [0xFFFE, 0xFFFF, 0x10000, 0x10001, 0x7FFFFFFF]
+        seq = 0
+        self.lane.process(desc(seq=0, flow=FLOW_F, tcp_seq=seq, length=10))
+        for number, size in enumerate(sizes):
+            seq = (seq + 10 + size) & m.MASK32
+            out = self.lane.process(desc(seq=number + 1, flow=FLOW_F, tcp_seq=seq, length=10))
+            self.assertEqual((out.raised, out.event.size), (2, min(size, 0xFFFF)), size)
+            self.assertEqual(self.flow().hole_len, min(size, 0xFFFF))
+
 
 class Allocation(unittest.TestCase):
     def setUp(self):
@@ -397,6 +421,22 @@ class ClassEnables(unittest.TestCase):
         self.assertEqual(lane.flows[8][0].retx_count, 1)
         out = lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=0, length=100), class_en=0x8)
         self.assertEqual(out.event.cls, 4)
+
+    def test_radio_and_core_enables_apart(self):
+        # a 300-byte hole in each direction, under CLASS_EN 0x4 (core only) and 0x2 (radio only)
+        for class_en, sent in ((0x4, (None, 3)), (0x2, (2, None))):
+            lane = m.Lane(LANE)
+            got = []
+            for direction in (0, 1):
+                teid = TEID if direction == 0 else m.unmix(0x0222222 << 10 | BEARER_SET << 2 | LANE)
+                flow = FLOW_F if direction == 0 else FLOW_G
+                lane.process(desc(seq=1, flow=flow, tcp_seq=0, length=100, teid=teid, direction=direction),
+                             class_en=class_en)
+                out = lane.process(desc(seq=2, flow=flow, tcp_seq=400, length=100, teid=teid,
+                                        direction=direction), class_en=class_en)
+                self.assertEqual(out.raised, 2 + direction)
+                got.append(out.event.cls if out.event else None)
+            self.assertEqual(tuple(got), sent, hex(class_en))
 
     def test_analyzer_reset(self):
         analyzer = m.Analyzer()
