@@ -2,13 +2,15 @@
 
 .PHONY: ci ci-signoff ci-early
 
-ci: ci-signoff ci-selftests ci-flow ci-early check-floorplan
+ci: ci-signoff model-test ci-selftests ci-flow check-floorplan ci-early
 
 ci-signoff:
 	signoff lock
-	signoff run signoff/tla_lane.toml --only lock,design,bench
-	signoff run signoff/tla_top.toml --only lock,design,bench
+	signoff run signoff/tla_lane.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/tla_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_top
 
-ci-early: ci-flow
-	signoff run signoff/tla_lane.toml --early $(BUILD)/tla_lane/3_3_place_gp.odb
-	signoff run signoff/tla_top.toml --early $(BUILD)/tla_top/1_synth.v
+ci-selftests: check-floorplan-selftest checks-selftest
+
+ci-early: ci-flow $(BUILD)/tla_top/1_synth.v
+	signoff run signoff/tla_lane.toml --early $(BUILD)/tla_lane/3_3_place_gp.odb -j 8
+	signoff run signoff/tla_top.toml --early $(BUILD)/tla_top/1_synth.v -j 8
