@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one run of the flow that decided something.
+Slack is setup at SS in the func mode and hold at the corner named, in ps,
+from the flow's own timer unless the row says sign-off.
+Cell area is standard cells without taps and fill, in um2.
+A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 12 8 10 8 8 6 10 10
+
+   * - run
+     - date
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - S1
+     - 2026-12-22
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2133 (lane), 2707 (top)
+     - :doc:`s1_first_synthesis`
+   * - P1
+     - 2026-12-22
+     - tla_lane
+     - placement
+     - +124.9
+     - 0
+     - +5.4 (SS)
+     - 
+     - 
+     - 2448
+     - :doc:`p1_lane_placement`
+   * - P2
+     - 2026-12-22
+     - tla_top
+     - placement
+     - -1470.0
+     - -928,749
+     - 
+     - 
+     - 
+     - 3443
+     - :doc:`p2_top_regions`
+   * - P3
+     - 2026-12-22
+     - tla_top
+     - placement
+     - -1590
+     - -932,100
+     - 
+     - 
+     - 
+     - 
+     - :doc:`p2_top_regions`
+   * - P4
+     - 2026-12-22
+     - tla_top
+     - placement
+     - +85.6
+     - 0
+     - +5.4 (SS)
+     - 
+     - 
+     - 
+     - :doc:`p2_top_regions`
