@@ -160,3 +160,24 @@ model test or flow run that covers the finding.
      - Open until the first global route of the top; merging the buses as
        they pass down the region is the fallback.
      - first global route of ``tla_top``; not yet run
+   * - P3
+     - The message model found that readout data from before an ``rst_n``
+       could complete a later access that reused the same token, if the
+       ``pclk`` side kept its copy of the acknowledge across the ``clk``
+       reset.
+     - serious
+     - The handshake in the ``clk`` domain is reset only by the synchronized
+       ``presetn`` and keeps running through ``rst_n``, answering with
+       ``pslverr``, while the lanes' reset drops every readout in flight.
+     - ``make model`` (``messages.m``, mode ``RESETS``); ``clk_reset`` with a
+       readout under way when ``rst_n`` falls
+   * - P4
+     - Ages are bits 23:20 of the timestamp, so packets within one age step
+       tie, and a tie evicts way 0 even when it was filled by the previous
+       descriptor. A set under pressure from three tunnels keeps replacing
+       way 0.
+     - minor
+     - None yet. A finer age needs wider entry fields or a recency bit per
+       set, and both entries are full. The rule stands as specified and is
+       listed as a weakness.
+     - ``tests/test_model.py`` (victim cases); ``hazard``
