@@ -43,7 +43,8 @@ slave, and sees the lanes as blocks.
      - 8 fakeregfile_128x64 (4 bearer, 4 flow)
 
 That makes 36,000 unique and 96,000 placed cells, and 34 macros.
-The one sizing parameter is ``SKID_DEPTH`` at the top (1 to 4, planned 2).
+The one sizing parameter is ``SKID_DEPTH`` at the top (1 to 4, planned 2,
+set to 1 after the first synthesis).
 It is set after the first synthesis to bring the top nearest its 16,000
 cells.
 
@@ -442,10 +443,13 @@ The four skid heads run the full height of the west region, because any link
 can send to any lane.
 The APB slave sits at the south end, next to the south pins and the south
 channel.
-The four readout buses are merged as they pass down the region, each
-``rdo_data`` ANDed with its ``rdo_valid`` and ORed into one bus.
-This is safe because one readout is outstanding at a time, and it keeps one
-65-bit readout bus in each horizontal cut instead of up to three.
+The four readout buses run down the region separately to the APB slave.
+Because one readout is outstanding at a time, they could be merged as they
+pass down the region (each ``rdo_data`` ANDed with its ``rdo_valid`` and ORed
+into one bus), which keeps one 65-bit bus in each horizontal cut instead of up
+to three.
+We keep them separate until the first global route of the top shows whether
+the region needs that.
 
 In the east region the two event macros (16.72 x 42 um) stand one above the
 other around mid-height, in R0 with their pins facing west, flush with the
@@ -721,6 +725,12 @@ minimum drive, timing repair and hold buffers will take.
 The outline is fixed after the first synthesis, when the flow computes it
 from the netlist by the same arithmetic.
 
+The first synthesis (run S1 in ``runs/``) gave the lane 14,926 cells instead
+of 20,000, so the flow's outline is 131.3 x 67.0 um at 56.04% and the die is
+198.7 x 298.1 um (run P4).
+The top's own logic came to 15,895 cells at ``SKID_DEPTH`` 1, the depth
+nearest its plan of 16,000, so ``SKID_DEPTH`` is 1.
+
 Die
 ~~~
 
@@ -784,8 +794,8 @@ on their way to the APB slave and the south pins.
      - wires
    * - skid heads and grants
      - 776
-   * - readout bus, merged
-     - 65
+   * - readout buses of three lanes
+     - 195
    * - scan chains of three lanes
      - 24
    * - readout command and issue lines
@@ -795,14 +805,14 @@ on their way to the APB slave and the south pins.
    * - ``CLASS_EN``, lane resets and descriptor count strobes
      - 10
    * - total
-     - 907
+     - 1,037
 
-That is 62% of the raw tracks at 40 um and 83% after derating, or 74% at
+That is 71% of the raw tracks at 40 um and 95% after derating, or 85% at
 45 um.
-Four separate readout buses would add another 130 wires, which is why they are
-merged.
-We take 40 um, the narrowest width that keeps the bus itself near 70% of the
-derated tracks.
+Merged readout buses would save 130 wires and bring the cut to 83% at 40 um.
+The floorplan takes 43.2 um, a whole number of placement sites above the
+plan's 40 um, and the first global route decides whether the buses are merged
+or the region grows.
 The first global route of the top confirms it from its congestion map.
 The slow nets (scan, ``CLASS_EN`` and the counts) can move onto M7 over the
 lanes where they can turn in a channel, and if the route still overflows the
