@@ -9,6 +9,8 @@ read_db $::env(ABSTRACT_SOURCE)
 foreach lib $kit_libs($corner) {
   read_liberty $lib
 }
+# The lane is routed, so its clock is propagated
+set ::clock_tree_built 1
 
 # Constraints without the port driver
 # write_timing_model would count the input ports' driving cell into every
@@ -21,8 +23,8 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Timing model
-estimate_parasitics -placement
+# Timing model, with the corner's extracted parasitics
+read_spef $::env(ABSTRACT_SPEF)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tla_lane_$corner -cell_name tla_lane $out/tla_lane_$corner.lib
 

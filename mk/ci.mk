@@ -6,8 +6,8 @@ ci: ci-signoff model-test ci-selftests ci-flow check-floorplan ci-early
 
 ci-signoff:
 	signoff lock
-	signoff run signoff/tla_lane.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_lane
-	signoff run signoff/tla_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_top
+	signoff run signoff/tla_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/tla_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top
 
 ci-selftests: check-floorplan-selftest checks-selftest
 

@@ -15,8 +15,8 @@ TOP_SDC ?= constraints/tla_top.flow.sdc
 LANE_FUNC_SDC ?= constraints/tla_lane.func.sdc
 TOP_FUNC_SDC ?= constraints/tla_top.func.sdc
 
-# The lane's views come from its placed database until it is routed
-ABSTRACT_SOURCE ?= $(LANE_DIR)/4_place.odb
+# The lane's views come from its routed database and extracted parasitics
+ABSTRACT_SOURCE ?= $(LANE_DIR)/6_final.odb
 LANE_VIEWS := $(ABSTRACT_DIR)/tla_lane.lef $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/tla_lane_$(corner).lib)
 
 # $(call stage,target,level dir,script,outputs,inputs,environment)
@@ -58,12 +58,13 @@ lane-place: lane-global-place
 	  PLACE_STEP=report SDC=$(LANE_FUNC_SDC) EXTRA_LIBS= QT_QPA_PLATFORM=offscreen)
 
 # One openroad session per corner, so no view takes another corner's delays
-lane-abstract: lane-place
+lane-abstract: lane-finish
 	$(foreach corner,SS TT FF,\
 	  $(call stage,$@-$(corner),$(LANE_DIR),flow/abstract_lane.tcl,\
 	    $(ABSTRACT_DIR)/tla_lane_$(corner).lib $(if $(filter SS,$(corner)),$(ABSTRACT_DIR)/tla_lane.lef),\
-	    $(KIT) $(CELL_LIST) $(LANE_SDC) $(ABSTRACT_SOURCE),\
-	    CORNER=$(corner) SDC=$(LANE_SDC) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)) &&) true
+	    $(KIT) $(CELL_LIST) $(LANE_SDC) $(ABSTRACT_SOURCE) $(LANE_DIR)/6_final_$(corner).spef,\
+	    CORNER=$(corner) SDC=$(LANE_SDC) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	    ABSTRACT_SPEF=$(LANE_DIR)/6_final_$(corner).spef) &&) true
 
 # tla_top
 

@@ -67,7 +67,7 @@ from `$FLOW_HOME`.
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 model's unit tests, the self-tests of the project's own checks, the lane's
 flow through global placement, the floorplan check and `signoff run --early`
 at both levels.
