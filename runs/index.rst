@@ -77,3 +77,36 @@ A dash means that the stage was not reached.
      - 
      - 
      - :doc:`p2_top_regions`
+   * - L1
+     - 2026-12-22
+     - tla_lane
+     - clock tree
+     - +1.8
+     - 0
+     - -12.0 (FF)
+     - 
+     - 
+     - 
+     - :doc:`l1_lane_route`
+   * - L2
+     - 2026-12-22
+     - tla_lane
+     - global route
+     - +22.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 
+     - 
+     - :doc:`l1_lane_route`
+   * - L3
+     - 2026-12-22
+     - tla_lane
+     - detailed route
+     - +37.2
+     - 0
+     - -0.3 (FF)
+     - 0
+     - 0
+     - 
+     - :doc:`l1_lane_route`
