@@ -1,0 +1,340 @@
+# Clock tree and post-tree repair for either level, one step per session:
+# CTS_STEP=tree or repair
+set_thread_count $::env(THREADS)
+source $::env(KIT)
+set build $::env(BUILD_DIR)
+set step $::env(CTS_STEP)
+
+read_db $build/[dict get {tree 4_place.odb repair 5_cts_tree.odb} $step]
+# The kit's FF library of RVT gates gives XOR, XNOR and half adder arcs
+# another timing sense than the SS one. OpenSTA warns on each (STA-1111)
+# and still times them with the FF tables.
+suppress_message STA 1111
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat $kit_libs($corner) $::env(EXTRA_LIBS_$corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+set block [ord::get_db_block]
+set level [$block getName]
+
+# Timing setup
+# The repair step reads the SDC with the tree built, so that the port
+# budgets count from the registers' mean clock arrival. It needs a session
+# of its own, because a second read_sdc in one session crashes OpenROAD in
+# set_load on the supply ports.
+if {$step eq "repair"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use [get_lib_cells -quiet $kit_dont_use]
+with_output_to_variable setup_report {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+}
+if {[string trim $setup_report] ne ""} {
+  puts $setup_report
+  error "check_setup reports unconstrained or unclocked logic"
+}
+
+# Clock wires are estimated on M5 rather than at the platform's 51 ohm/um.
+# The tree's leaf wires, which are most of its length, run on M4 and M5 at
+# about 20 ohm/um, and its trunks on M6 and M7 are lower still.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Clock buffers
+# LVT buffers from the restricted list, which keeps every buffer of these
+# sizes. The check stops the stage should the list change.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx16f_ASAP7_75t_L
+foreach cell [concat $clock_buffers $clock_root] {
+  if {$cell in $kit_dont_use} {
+    error "clock buffer $cell is not on the restricted list"
+  }
+}
+
+proc drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves the loads of a net onto one new buffer per tile, placed at the
+# middle of its loads, and returns the number of buffers
+proc buffer_by_tile {net tile cell prefix} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [drives_port [$iterm getInst]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set key [expr {int($x / [ord::microns_to_dbu $tile])}],[expr {int($y / [ord::microns_to_dbu $tile])}]
+    dict lappend groups $key [list [$iterm getName] $x $y]
+  }
+  set index 0
+  dict for {key members} $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member name x y
+      lappend pins [get_pins $name]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -location $location \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr index
+  }
+  return $index
+}
+
+if {$step eq "tree"} {
+  # Scan enable tree
+  # Placement's repair_design buffers scan_en as one chain of some thirty
+  # buffers, which misses the 1.111 ns period of the flow SDC by about 1 ns
+  # on every SE pin. The chain is taken out and the loads are regrouped by
+  # tile until a few buffers are left for the port to drive. The scan_out
+  # gates stay on the port's own net, because scan_en to scan_out is a
+  # feed-through with little of the period left.
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set chain {}
+  set nets [list $scan_enable_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^BUFx} [[$inst getMaster] getName]]} {
+        lappend chain [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $chain]} {
+    remove_buffers {*}[get_cells $chain]
+  }
+  puts "scan_en: removed [llength $chain] chained buffers"
+  set tile 12.0
+  set tier 1
+  set drivers [buffer_by_tile $scan_enable_net $tile BUFx12f_ASAP7_75t_R scan_en_tile$tier]
+  puts "scan_en: $drivers buffers on $tile um tiles"
+  while {$drivers > 6} {
+    set tile [expr {$tile * 4}]
+    incr tier
+    set drivers [buffer_by_tile $scan_enable_net $tile BUFx12f_ASAP7_75t_R scan_en_tile$tier]
+    puts "scan_en: $drivers buffers on $tile um tiles"
+  }
+
+  # Macro clock pins off the clock net
+  # The tree builder would give the macros a tree of their own, apart from
+  # the registers that talk to them. Their clock pins come off here and go
+  # onto the register tree once it is built.
+  set clock_port [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set macro_clock_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      lappend macro_clock_pins [$iterm getName]
+    }
+  }
+  foreach pin $macro_clock_pins {
+    disconnect_pin [get_nets [$clock_net getName]] [get_pins $pin]
+  }
+  puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off $clock_port"
+
+  # Register tree
+  clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+  # Register clock pins and their mean arrival at SS
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_pins {}
+  set arrival_sum 0.0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[$iterm getInst] isBlock]} {
+      dict set register_pins [$iterm getName] 1
+      set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+    }
+  }
+  set register_mean [expr {$arrival_sum / [dict size $register_pins]}]
+  puts [format "clock tree: %d registers, mean arrival %.1f ps at SS" [dict size $register_pins] $register_mean]
+
+  # Ungated part of the tree
+  # Nets reached from the clock port through clock buffers alone. A net
+  # that drives register clock pins is a leaf.
+  set tree_nets [list $clock_net]
+  set leaf_nets {}
+  for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    set net [lindex $tree_nets $index]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in [concat $clock_buffers $clock_root]} {
+        lappend tree_nets [[$inst findITerm Y] getNet]
+      } elseif {[dict exists $register_pins [$iterm getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaf_nets $net
+    }
+  }
+  puts "clock tree: [llength $tree_nets] ungated nets, [llength $leaf_nets] of them leaves"
+
+  # Insertion delay of each hardened block, from its Liberty view
+  set block_insertion {}
+  foreach lib $::env(EXTRA_LIBS_SS) {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    regexp {cell\s*\("?(\w+)"?\)} $text -> cell
+    regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> insertion
+    dict set block_insertion $cell $insertion
+  }
+
+  # Macro clock pins onto the register tree
+  # Each macro gets a clock buffer of its own beside its clock pins, since
+  # a memory's clock pin loads 25 fF and a lane sits far from most of the
+  # tree. The macros are parked on a leaf while the buffers go in.
+  set parking_net [get_nets [[lindex $leaf_nets 0] getName]]
+  set macro_pins {}
+  foreach pin $macro_clock_pins {
+    connect_pin $parking_net [get_pins $pin]
+    dict lappend macro_pins [[[$block findITerm $pin] getInst] getName] $pin
+  }
+  estimate_parasitics -placement
+  set index 0
+  dict for {inst pins} $macro_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$block findITerm $pin] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+    insert_buffer -net [get_full_name $parking_net] -load_pins [get_pins $pins] \
+      -buffer_cell [lindex $clock_buffers end] -location $location \
+      -buffer_name macro_clock_$index -net_name macro_clock_net_$index
+    incr index
+  }
+
+  # Delay below each macro clock buffer
+  # From the buffer's input to the macro's registers: the buffer, its wire
+  # and, for a hardened block, the insertion delay of the block's own tree
+  # as its Liberty view gives it.
+  estimate_parasitics -placement
+  set below {}
+  dict for {inst pins} $macro_pins {
+    set pin [lindex $pins 0]
+    set master [[[[$block findITerm $pin] getInst] getMaster] getName]
+    set insertion [expr {[dict exists $block_insertion $master] ? [dict get $block_insertion $master] : 0.0}]
+    set buffer [[[[$block findITerm $pin] getNet] getFirstOutput] getInst]
+    set input [$buffer getName]/A
+    set delay [expr {[get_property [get_pins $pin] arrival_max_rise] - [get_property [get_pins $input] arrival_max_rise]}]
+    dict set below $input [expr {$delay + $insertion}]
+  }
+  dict for {input delay} $below {
+    disconnect_pin $parking_net [get_pins $input]
+  }
+  estimate_parasitics -placement
+
+  # Each buffer goes on the net of the ungated tree where the arrival plus
+  # the delay below comes nearest to the mean arrival at the registers.
+  # About 0.5 ps a micron counts against a net whose driver is far away.
+  dict for {input delay} $below {
+    lassign [[$block findITerm $input] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_cost 1e9
+    foreach net $tree_nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+      lassign [$driver getAvgXY] found x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      set cost [expr {abs($arrival + 0.5 * $distance + $delay - $register_mean)}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    connect_pin [get_nets [$best getName]] [get_pins $input]
+  }
+  estimate_parasitics -placement
+  dict for {inst pins} $macro_pins {
+    set pin [lindex $pins 0]
+    set master [[[[$block findITerm $pin] getInst] getMaster] getName]
+    set insertion [expr {[dict exists $block_insertion $master] ? [dict get $block_insertion $master] : 0.0}]
+    puts [format "clock tree: %s clocked at %.1f ps, registers at %.1f ps" $inst \
+      [expr {[get_property [get_pins $pin] arrival_max_rise] + $insertion}] $register_mean]
+  }
+  estimate_parasitics -placement
+  repair_clock_nets
+
+  global_connect
+  write_db $build/5_cts_tree.odb
+  exit
+}
+
+# Clock tree as built
+report_clock_skew
+report_clock_latency
+
+# Repair at SS and FF
+# The lane keeps 8 ps of hold margin, since hold inside a block reads 4 to
+# 6 ps worse in flat timing than in the block alone.
+set hold_margin [dict get {tla_lane 8 tla_top 2} $level]
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+estimate_parasitics -placement
+
+# Stage summary
+set cells 0
+set cell_area 0.0
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+with_output_to_variable area_report { report_design_area }
+file mkdir $build/reports
+set summary [open $build/reports/cts_summary.txt w]
+puts $summary [format "setup SS wns %.2f tns %.2f" [expr {min(0.0, [sta::worst_slack -max -scene SS])}] \
+  [sta::total_negative_slack -max -scene SS]]
+puts $summary [format "hold FF wns %.2f tns %.2f" [expr {min(0.0, [sta::worst_slack -min -scene FF])}] \
+  [sta::total_negative_slack -min -scene FF]]
+puts $summary [format "worst slack setup SS %.2f hold FF %.2f" [sta::worst_slack -max -scene SS] \
+  [sta::worst_slack -min -scene FF]]
+puts $summary [string trim $area_report]
+puts $summary "cells $cells"
+puts $summary [format "hold buffers %d, %.1f%% of cell area" $hold_buffers [expr {100.0 * $hold_area / $cell_area}]]
+close $summary
+puts [exec cat $build/reports/cts_summary.txt]
+report_clock_skew > $build/reports/cts_clock.txt
+report_clock_latency >> $build/reports/cts_clock.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $build/reports/cts_timing.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $build/reports/cts_timing.txt
+
+global_connect
+write_db $build/5_cts.odb
