@@ -304,9 +304,18 @@ module tla_apb_regs (
     evt_count <= evt_count_value;
   end
 
+  // Checks start once a reset has been seen, because a random power-up
+  // state can break them before the reset has acted
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(command_write && readout_outstanding))
         else $error("second readout issued");
     end

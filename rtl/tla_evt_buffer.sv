@@ -206,9 +206,18 @@ module tla_evt_buffer (
     evt_data <= skid_valid ? skid_data : stage_head;
   end
 
+  // Checks start once a reset has been seen, because a random power-up
+  // state can break them before the reset has acted
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(macro_write[in_valid] && macro_count == MACRO_ENTRIES))
         else $error("write into a full event FIFO");
       assert (stage_count + {2'd0, read_in_flight} <= STAGE_ENTRIES)

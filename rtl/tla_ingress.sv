@@ -158,9 +158,18 @@ module tla_ingress #(
     end
   end
 
+  // Checks start once a reset has been seen, because a random power-up
+  // state can break them before the reset has acted
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(skid_push[head_grant] && count == FULL && !skid_pop[head_grant]))
         else $error("push into a full skid");
       assert (!(desc_ready && port_valid && !port_taken[head_grant] && !skid_push[head_grant]))

@@ -21,6 +21,15 @@ module tla_rec_merge (
   logic [3:0]       priority_mask;
 
   // Per-lane skid
+  // Checks start once a reset has been seen, because a random power-up
+  // state can break them before the reset has acted
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [63:0] entry_data [2];
     logic [1:0]  entry_clk;
@@ -72,7 +81,7 @@ module tla_rec_merge (
     assign head_data[lane] = entry_data[read_pointer];
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (count_next <= 2'd2)
           else $error("push into a full record skid");
       end

@@ -145,9 +145,18 @@ module tla_xbar (
     lane_class_en <= class_en;
   end
 
+  // Checks start once a reset has been seen, because a random power-up
+  // state can break them before the reset has acted
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!credit_sum[5])
         else $error("credit counter below 0");
       assert (credit_sum <= {1'b0, CREDIT_LIMIT})

@@ -81,3 +81,18 @@ reason = "scan chains are stitched after placement, by location"
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[4]", "rec_data[5]"]
+reason = "the record's lane field is 0 at the lane, and the top's merge fills it in"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[153]", "req_data[154]", "req_data[156]", "req_data[157]", "req_data[158]", "req_data[169]", "req_data[170]", "req_data[171]", "req_data[172]", "req_data[173]", "req_data[174]", "req_data[175]", "req_data[176]", "req_data[177]", "req_data[178]", "req_data[183]", "req_data[184]", "req_data[185]", "req_data[186]", "req_data[187]", "req_data[188]", "req_data[189]", "req_data[190]", "req_data[191]"]
+reason = "TCP flags other than FIN, SYN and ACK, timestamp bits that neither the event (9:0) nor the age (23:20) uses, and the reserved bit"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer; test_mode is kept on the lane's ports so that its pins match the top's scan ports"
