@@ -110,3 +110,25 @@ A dash means that the stage was not reached.
      - 0
      - 
      - :doc:`l1_lane_route`
+   * - L4
+     - 2026-12-22
+     - tla_lane
+     - ECO on the routed database
+     - +37.7
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 
+     - :doc:`l4_lane_signoff`
+   * - L5
+     - 2026-12-22
+     - tla_lane
+     - sign-off (whole run)
+     - +37.7
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 2630
+     - :doc:`l4_lane_signoff`
