@@ -49,10 +49,37 @@ estimate_parasitics -placement
 # sizes. The check stops the stage should the list change.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
-foreach cell [concat $clock_buffers $clock_root] {
+# Region roots are RVT, because the tree builder skips a net whose driver
+# or loads it takes for its own buffers.
+set region_root BUFx16f_ASAP7_75t_R
+foreach cell [concat $clock_buffers $clock_root $region_root] {
   if {$cell in $kit_dont_use} {
     error "clock buffer $cell is not on the restricted list"
   }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The point of the nearest row, above or below, at a given x
+proc row_beside {x y} {
+  set best [list $x $y]
+  set best_distance ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$best_distance eq "" || abs($row_y - $y) < $best_distance} {
+      set best [list $x $row_y]
+      set best_distance [expr {abs($row_y - $y)}]
+    }
+  }
+  return $best
 }
 
 proc drives_port {inst} {
@@ -131,6 +158,12 @@ if {$step eq "tree"} {
     puts "scan_en: $drivers buffers on $tile um tiles"
   }
 
+  # Port buffers
+  # Sign-off wants a buffer between each switching port and the logic
+  # behind it. Every data port gets one at the port, and the clock ports
+  # are left to the tree.
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
   # Macro clock pins off the clock net
   # The tree builder would give the macros a tree of their own, apart from
   # the registers that talk to them. Their clock pins come off here and go
@@ -148,6 +181,51 @@ if {$step eq "tree"} {
   }
   puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off $clock_port"
 
+  # Insertion delay of each hardened block, from its Liberty view
+  set block_insertion {}
+  foreach lib $::env(EXTRA_LIBS_SS) {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    regexp {cell\s*\("?(\w+)"?\)} $text -> cell
+    regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> insertion
+    dict set block_insertion $cell $insertion
+  }
+
+  # Clock roots by region
+  # At the top the registers sit west and east of the lane column, and no
+  # top wire can cross a lane from west to east. One tree over both regions
+  # crossed the column at every level and gave 370 ps of skew. Each region
+  # gets a root buffer of its own, the east one at the east end of the
+  # channel that the clock port faces, so the one crossing is the wire
+  # that feeds it.
+  set column {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [dict exists $block_insertion [[$inst getMaster] getName]]} {
+      lappend column [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  if {[llength $column]} {
+    set column_left [tcl::mathfunc::min {*}$column]
+    set column_right [tcl::mathfunc::max {*}$column]
+    set regions {west {} east {}}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend regions [expr {2 * $x < $column_left + $column_right ? "west" : "east"}] [get_pins [$iterm getName]]
+    }
+    set box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set root_x [dict create west [expr {[$box xMax] + [ord::microns_to_dbu 4.0]}] \
+      east [expr {$column_right + [ord::microns_to_dbu 2.0]}]]
+    dict for {region pins} $regions {
+      set location [lmap value [row_beside [dict get $root_x $region] $port_y] {ord::dbu_to_microns $value}]
+      insert_buffer -net [$clock_net getName] -load_pins $pins -buffer_cell $region_root \
+        -location $location -buffer_name ${region}_clock_root -net_name ${region}_clock
+      puts "clock tree: [llength $pins] sinks on the $region root"
+    }
+  }
+
   # Register tree
   clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
@@ -156,15 +234,13 @@ if {$step eq "tree"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set register_pins {}
-  set arrival_sum 0.0
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm ne "NULL" && ![[$iterm getInst] isBlock]} {
       dict set register_pins [$iterm getName] 1
-      set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
     }
   }
-  set register_mean [expr {$arrival_sum / [dict size $register_pins]}]
+  set register_mean [mean_arrival [dict keys $register_pins]]
   puts [format "clock tree: %d registers, mean arrival %.1f ps at SS" [dict size $register_pins] $register_mean]
 
   # Ungated part of the tree
@@ -178,7 +254,7 @@ if {$step eq "tree"} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] in [concat $clock_buffers $clock_root]} {
+      if {[[$inst getMaster] getName] in [concat $clock_buffers $clock_root $region_root]} {
         lappend tree_nets [[$inst findITerm Y] getNet]
       } elseif {[dict exists $register_pins [$iterm getName]]} {
         set leaf 1
@@ -190,21 +266,15 @@ if {$step eq "tree"} {
   }
   puts "clock tree: [llength $tree_nets] ungated nets, [llength $leaf_nets] of them leaves"
 
-  # Insertion delay of each hardened block, from its Liberty view
-  set block_insertion {}
-  foreach lib $::env(EXTRA_LIBS_SS) {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    regexp {cell\s*\("?(\w+)"?\)} $text -> cell
-    regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> insertion
-    dict set block_insertion $cell $insertion
-  }
-
   # Macro clock pins onto the register tree
-  # Each macro gets a clock buffer of its own beside its clock pins, since
-  # a memory's clock pin loads 25 fF and a lane sits far from most of the
-  # tree. The macros are parked on a leaf while the buffers go in.
+  # Each macro gets a clock buffer of its own, since a memory's clock pin
+  # loads 25 fF and a lane sits far from most of the tree. The buffer goes
+  # in the nearest row straight out from the pins. The lane's memories have
+  # their clock pins in a channel without rows at the die's north edge, so
+  # their buffers stand at the foot of each channel, apart from each other.
+  # Placed at the pins, three of them ended up in one corner, which was the
+  # worst point of the lane's IR drop. The macros are parked on a leaf
+  # while the buffers go in.
   set parking_net [get_nets [[lindex $leaf_nets 0] getName]]
   set macro_pins {}
   foreach pin $macro_clock_pins {
@@ -221,20 +291,21 @@ if {$step eq "tree"} {
       incr sum_x $x
       incr sum_y $y
     }
-    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
-      [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+    set box [[$block findInst $inst] getBBox]
+    set outward [ord::microns_to_dbu [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1.5 : 1.5}]]
+    set location [lmap value [row_beside [expr {$pin_x + $outward}] $pin_y] {ord::dbu_to_microns $value}]
     insert_buffer -net [get_full_name $parking_net] -load_pins [get_pins $pins] \
       -buffer_cell [lindex $clock_buffers end] -location $location \
       -buffer_name macro_clock_$index -net_name macro_clock_net_$index
     incr index
   }
 
-  # Delay below each macro clock buffer
-  # From the buffer's input to the macro's registers: the buffer, its wire
-  # and, for a hardened block, the insertion delay of the block's own tree
-  # as its Liberty view gives it.
+  # Delay below each memory's clock buffer, through the buffer and its wire
   estimate_parasitics -placement
   set below {}
+  set block_inputs {}
   dict for {inst pins} $macro_pins {
     set pin [lindex $pins 0]
     set master [[[[$block findITerm $pin] getInst] getMaster] getName]
@@ -242,16 +313,93 @@ if {$step eq "tree"} {
     set buffer [[[[$block findITerm $pin] getNet] getFirstOutput] getInst]
     set input [$buffer getName]/A
     set delay [expr {[get_property [get_pins $pin] arrival_max_rise] - [get_property [get_pins $input] arrival_max_rise]}]
-    dict set below $input [expr {$delay + $insertion}]
+    if {$insertion > 0} {
+      lappend block_inputs $input
+    } else {
+      dict set below $input $delay
+    }
   }
-  dict for {input delay} $below {
+  foreach input [concat $block_inputs [dict keys $below]] {
     disconnect_pin $parking_net [get_pins $input]
   }
   estimate_parasitics -placement
 
-  # Each buffer goes on the net of the ungated tree where the arrival plus
-  # the delay below comes nearest to the mean arrival at the registers.
-  # About 0.5 ps a micron counts against a net whose driver is far away.
+  # Clock trunk to the hardened blocks
+  # A lane's own tree takes most of the top's insertion delay, so the
+  # lanes need the earliest clock the top can give. Their buffers hang on
+  # one trunk buffer beside the clock port, apart from the register tree.
+  if {[llength $block_inputs]} {
+    foreach input $block_inputs {
+      connect_pin [get_nets [$clock_net getName]] [get_pins $input]
+    }
+    estimate_parasitics -placement
+    set box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+    set location [lmap value [row_beside [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] [$box yMin]] \
+      {ord::dbu_to_microns $value}]
+    insert_buffer -net [$clock_net getName] -load_pins [get_pins $block_inputs] -buffer_cell $clock_root \
+      -location $location -buffer_name block_clock_trunk -net_name block_clock_trunk_net
+  }
+
+  # Delay ahead of the register tree
+  # The lanes, even on their own trunk, may be clocked after the top's
+  # registers, which would cost hold buffers on every request bit. Buffers
+  # then go ahead of the register tree's root, beside the clock port, for
+  # as long as each brings the two closer.
+  if {[llength $block_inputs]} {
+    set trunk [[[[$block findITerm [lindex $block_inputs 0]] getNet] getFirstOutput] getInst]
+    set last_gap ""
+    set last_stage ""
+    for {set stage 0} {$stage < 10} {incr stage} {
+      estimate_parasitics -placement
+      set register_mean [mean_arrival [dict keys $register_pins]]
+      set block_sum 0.0
+      dict for {inst pins} $macro_pins {
+        set master [[[$block findInst $inst] getMaster] getName]
+        if {[dict exists $block_insertion $master]} {
+          set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
+          set block_sum [expr {$block_sum + $arrival + [dict get $block_insertion $master]}]
+        }
+      }
+      set gap [expr {$block_sum / [llength $block_inputs] - $register_mean}]
+      puts [format "clock tree: registers at %.1f ps, lanes %.1f ps later" $register_mean $gap]
+      if {$last_stage ne "" && abs($gap) >= abs($last_gap)} {
+        set stage_net [[$last_stage findITerm Y] getNet]
+        foreach iterm [$stage_net getITerms] {
+          if {[$iterm getIoType] eq "INPUT"} {
+            disconnect_pin [get_nets [$stage_net getName]] [get_pins [$iterm getName]]
+            connect_pin [get_nets [$clock_net getName]] [get_pins [$iterm getName]]
+          }
+        }
+        disconnect_pin [get_nets [$clock_net getName]] [get_pins [$last_stage getName]/A]
+        delete_instance [get_cells [$last_stage getName]]
+        delete_net [get_nets [$stage_net getName]]
+        puts "clock tree: last delay stage taken out again"
+        break
+      }
+      if {$gap < 10.0} break
+      set loads {}
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $trunk} {
+          lappend loads [get_pins [$iterm getName]]
+        }
+      }
+      insert_buffer -net [$clock_net getName] -load_pins $loads -buffer_cell [lindex $clock_buffers 0] \
+        -location $location -buffer_name register_clock_delay_$stage -net_name register_clock_delay_net_$stage
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $trunk} {
+          set last_stage [$iterm getInst]
+        }
+      }
+      set last_gap $gap
+    }
+    estimate_parasitics -placement
+    set register_mean [mean_arrival [dict keys $register_pins]]
+  }
+
+  # Each memory's buffer goes on the net of the ungated tree where the
+  # arrival plus the delay below comes nearest to the mean arrival at the
+  # registers. About 0.5 ps a micron counts against a net whose driver is
+  # far away.
   dict for {input delay} $below {
     lassign [[$block findITerm $input] getAvgXY] found pin_x pin_y
     set best ""

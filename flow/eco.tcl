@@ -1,4 +1,4 @@
-# Hold repair on the routed database with extracted parasitics, either level
+# Slew and hold repair on the routed database with extracted parasitics
 set_thread_count $::env(THREADS)
 source $::env(KIT)
 set build $::env(BUILD_DIR)
@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {20 20}
 check_placement -verbose
@@ -62,6 +63,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the router left with markers are routed again as well
+set handle [open $reports/route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+close $handle
+
 set markers 0
 if {[dict size $touched]} {
   dict for {name net} $touched {
@@ -111,6 +122,12 @@ puts $summary [format "hold FF wns %.2f tns %.2f" [expr {min(0.0, [sta::worst_sl
   [sta::total_negative_slack -min -scene FF]]
 puts $summary [format "worst slack setup SS %.2f hold FF %.2f" [sta::worst_slack -max -scene SS] \
   [sta::worst_slack -min -scene FF]]
+# Scan held off, as in the functional SDC
+set scan_controls [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
+puts $summary [format "functional worst slack setup SS %.2f hold FF %.2f" [sta::worst_slack -max -scene SS] \
+  [sta::worst_slack -min -scene FF]]
+unset_case_analysis $scan_controls
 puts $summary [string trim $area_report]
 puts $summary "cells $cells"
 puts $summary [format "hold buffers %d, %.1f%% of cell area" $hold_buffers [expr {100.0 * $hold_area / $cell_area}]]

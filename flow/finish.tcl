@@ -94,6 +94,12 @@ puts $summary [format "hold FF wns %.2f tns %.2f" [expr {min(0.0, [sta::worst_sl
   [sta::total_negative_slack -min -scene FF]]
 puts $summary [format "worst slack setup SS %.2f hold FF %.2f" [sta::worst_slack -max -scene SS] \
   [sta::worst_slack -min -scene FF]]
+# Scan held off, as in the functional SDC
+set scan_controls [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
+puts $summary [format "functional worst slack setup SS %.2f hold FF %.2f" [sta::worst_slack -max -scene SS] \
+  [sta::worst_slack -min -scene FF]]
+unset_case_analysis $scan_controls
 puts $summary [string trim $area_report]
 puts $summary "cells $cells"
 puts $summary "fill, decap and tap cells $fill"

@@ -93,6 +93,17 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin 10 -repair_tns 100
   repair_timing -hold -hold_margin [dict get {tla_lane 8 tla_top 2} $level]
+
+  # Setup with scan held off
+  # The flow SDC leaves scan_en and test_mode free, so it also times
+  # scan_en to scan_out and test_mode into the pclk domain as one-cycle
+  # paths, which no sign-off mode has. At the top they miss by up to 5 ns,
+  # take the setup repair's effort and leave real paths short. Setup is
+  # repaired once more with both held at 0, as in the functional SDC.
+  set scan_controls [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $scan_controls
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  unset_case_analysis $scan_controls
   global_route -start_incremental
   detailed_placement -max_displacement {100 100}
   tee -variable route_log {
@@ -106,6 +117,10 @@ if {$step eq "global"} {
   puts $summary $first_overflow_line
   puts $summary "overflow $overflow (H $h, V $v)"
   puts $summary [join [summary_lines $block] "\n"]
+  set_case_analysis 0 $scan_controls
+  puts $summary [format "functional worst slack setup SS %.2f hold FF %.2f" [sta::worst_slack -max -scene SS] \
+    [sta::worst_slack -min -scene FF]]
+  unset_case_analysis $scan_controls
   close $summary
   puts [exec cat $reports/grt_summary.txt]
   report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/grt_timing.txt
@@ -119,12 +134,14 @@ if {$step eq "global"} {
 # Gate on the global route
 # Detailed routing starts only without overflow and with timing nearly met.
 # Up to 25 ps of setup and 5 ps of hold may be left, which detailed routing
-# and the extracted parasitics usually give back.
+# and the extracted parasitics usually give back. Setup is judged with scan
+# held off, and hold with the shift paths too.
 set handle [open $reports/grt_summary.txt]
 set global_summary [read $handle]
 close $handle
 regexp {\noverflow (\d+)} $global_summary -> overflow
-regexp {worst slack setup SS (\S+) hold FF (\S+)} $global_summary -> setup_slack hold_slack
+regexp {\nworst slack setup SS \S+ hold FF (\S+)} $global_summary -> hold_slack
+regexp {functional worst slack setup SS (\S+)} $global_summary -> setup_slack
 if {$overflow > 0 || $setup_slack < -25.0 || $hold_slack < -5.0} {
   error "global route not ready for detailed routing: overflow $overflow, setup $setup_slack ps, hold $hold_slack ps"
 }
@@ -168,6 +185,11 @@ set summary [open $reports/route_summary.txt w]
 puts $summary "drc markers $markers"
 puts $summary "antenna nets $antenna_nets"
 puts $summary [join [summary_lines $block] "\n"]
+set scan_controls [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
+puts $summary [format "functional worst slack setup SS %.2f hold FF %.2f" [sta::worst_slack -max -scene SS] \
+  [sta::worst_slack -min -scene FF]]
+unset_case_analysis $scan_controls
 close $summary
 puts [exec cat $reports/route_summary.txt]
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/route_timing.txt

@@ -74,9 +74,12 @@ top-floorplan: $(TOP_NETLIST) $(CELL_LIST) lane-abstract
 	  NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_REPLACE=$(SCAN_REPLACE) \
 	  LANE_LEF=$(ABSTRACT_DIR)/tla_lane.lef EXTRA_LIBS=$(ABSTRACT_DIR)/tla_lane_SS.lib)
 
+# The sign-off configuration carries a copy of the bump feed points
 top-pdn: top-floorplan
-	$(call stage,$@,$(TOP_DIR),flow/pdn_top.tcl,$(TOP_DIR)/3_pdn.odb,\
+	$(call stage,$@,$(TOP_DIR),flow/pdn_top.tcl,$(TOP_DIR)/3_pdn.odb $(TOP_DIR)/reports/bump_sources.toml,\
 	  $(TOP_DIR)/2_floorplan.odb)
+	diff <(grep -v '^#' signoff/tla_top.bumps.toml) $(TOP_DIR)/reports/bump_sources.toml \
+	  || { echo "signoff/tla_top.bumps.toml differs from the grid's feed points"; exit 1; }
 
 top-global-place: top-pdn
 	$(call stage,$@,$(TOP_DIR),flow/place.tcl,$(TOP_DIR)/3_3_place_gp.odb,\

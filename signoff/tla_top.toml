@@ -1,4 +1,4 @@
-include = "signoff/tla_top.limits.toml"
+include = ["signoff/tla_top.limits.toml", "signoff/tla_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
