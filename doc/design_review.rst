@@ -92,23 +92,24 @@ model test or flow run that covers the finding.
      - serious
      - West region of about 40 um, confirmed at the first global route of
        the top; M7 over the lanes may carry part of the bus.
-     - first global route of ``tla_top`` (congestion map and overflow in
-       ``runs/``); not yet run
+     - run T1 in ``runs/``: first global route of ``tla_top`` at 43.2 um,
+       0 overflow, congestion map
    * - R10
      - The top has only vertical M7 over the lanes, so nets between the
        west and east regions cannot cross a lane.
      - minor
      - A south channel under ``u_lane0``, at most 10 um, registered at both
        ends.
-     - ``make check-floorplan`` (channel widths); global route of the top
+     - ``make check-floorplan-top`` (6.48 um between lanes, 8.64 um south);
+       run T1, global route of the top with 0 overflow
    * - R11
      - A gated register bank with synchronous reset, enabled only by its
        write strobe, is never clocked in reset, so control outputs stay
        unknown.
      - minor
      - A gated bank with reset flops is enabled during reset too.
-     - four-state Icarus simulation after reset; not yet written as a
-       project script
+     - ``make check-xprop`` (``scripts/xcheck_sim.py``), four-state Icarus
+       simulation of both levels after reset
    * - R12
      - 48 lost segments of 1,460 bytes make a 70,080-byte hole, which a
        16-bit size reports as 4,544.
@@ -157,9 +158,9 @@ model test or flow run that covers the finding.
      - The four 64-bit rdo buses run down the west region to the APB slave
        beside the crossbar heads, adding about 260 wires to the busiest cut.
      - minor
-     - Open until the first global route of the top; merging the buses as
-       they pass down the region is the fallback.
-     - first global route of ``tla_top``; not yet run
+     - None. The first global route of the top has no overflow with the
+       four buses in place, so they stay separate.
+     - run T1 in ``runs/``, global route of ``tla_top``
    * - P3
      - The message model found that readout data from before an ``rst_n``
        could complete a later access that reused the same token, if the

@@ -46,7 +46,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Slew repair without delay cells
+# New nets have no extracted parasitics, so repair_design sizes their
+# buffers by wire load (EST-0027). At the top it then put an HB1xp67 on the
+# 38 fF wire from evt_ready to the event counter, at 744 ps of slew
+# and 243 ps of setup. The delay cells are barred while it runs and left
+# to hold repair.
+set delay_cells [get_lib_cells -quiet HB*_ASAP7_75t_*]
+set_dont_use $delay_cells
 repair_design
+unset_dont_use $delay_cells
+set_dont_use [get_lib_cells -quiet $kit_dont_use]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {20 20}
 check_placement -verbose

@@ -132,3 +132,25 @@ A dash means that the stage was not reached.
      - 0
      - 2630
      - :doc:`l4_lane_signoff`
+   * - L6
+     - 2026-12-22
+     - tla_lane
+     - sign-off (whole run), SIGNOFF PASS
+     - +35.4
+     - 0
+     - +7.5 (FF)
+     - 
+     - 0
+     - 2651
+     - :doc:`l6_lane_signoff_pass`
+   * - T1
+     - 2026-12-22
+     - tla_top
+     - detailed route, first ECO
+     - -243.3
+     - -243
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 
+     - :doc:`t1_top_route`

@@ -4,15 +4,15 @@ tla_lane,bench_event_latency_cycles,12
 tla_lane,bench_lane_rate_permille,1000
 tla_lane,bench_rate_window_end_ns,4981
 tla_lane,bench_rate_window_start_ns,431
-tla_lane,cell_area_um2,2650.76
+tla_lane,cell_area_um2,2650.53
 tla_lane,core_area_um2,8370.09
 tla_lane,die_area_um2,8793.72
 tla_lane,excepted_endpoints,0
 tla_lane,exceptions,4
-tla_lane,hold_slack_ns,0.007477
+tla_lane,hold_slack_ns,0.007478
 tla_lane,period_ns,1.111
-tla_lane,power_mw,58.5719
-tla_lane,setup_slack_ns,0.035402
+tla_lane,power_mw,58.5716
+tla_lane,setup_slack_ns,0.035399
 tla_lane,synth_cells,14926
 tla_lane,timed_endpoints,16908
-tla_lane,wire_length_um,127366
+tla_lane,wire_length_um,127362

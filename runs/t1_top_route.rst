@@ -1,0 +1,103 @@
+T1 and T2: first clock tree, global route and detailed route of tla_top
+=======================================================================
+
+The placed top (P4) went through the clock tree, global and detailed routing
+against the lane's views of run L6.
+
+Clock tree
+----------
+
+One tree over both regions crossed the lane column at every level and gave
+370 ps of skew at the registers, since no top wire can cross a lane from west
+to east.
+flow/cts.tcl now gives the west and east regions a root buffer each, the east
+one at the east end of the channel that the clock port faces.
+The lanes' clock pins hang on a trunk buffer of their own beside the clock
+port, and each lane's insertion delay comes from its Liberty view
+(``max_clock_tree_path``, 260 ps at SS).
+The stage's own lines, from the rebuild with the lane's final views:
+
+.. code-block:: text
+
+   clock tree: 1571 sinks on the west root
+   clock tree: 140 sinks on the east root
+   clock tree: registers at 434.5 ps, lanes 7.0 ps later
+   clock tree: u_lane0 clocked at 450.8 ps, registers at 434.5 ps
+   clock tree: u_lane2 clocked at 431.9 ps, registers at 434.5 ps
+
+Global route (R9, R10)
+----------------------
+
+The first global route of the top had no overflow, with the lanes blocked to
+M6 and the top's wires on M2 to M7.
+The dispatch region west of the lanes is the most crowded part of the die,
+most at the height of u_lane1 and u_lane2, where the four skid heads and the
+readout buses meet, but no edge of it overflows.
+This covers design review finding R9 (the west region at 43.2 um) and, with
+the floorplan check's channel widths (6.48 um between lanes, 8.64 um south),
+R10.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              636385         75518           11.87%             0 /  0 /  0
+   M3              807404        188202           23.31%             0 /  0 /  0
+   M4              611825         48809            7.98%             0 /  0 /  0
+   M5              609195        114496           18.79%             0 /  0 /  0
+   M6              399146          6401            1.60%             0 /  0 /  0
+   M7              400819         36885            9.20%             0 /  0 /  0
+   first global route overflow 0 (H 0, V 0)
+
+.. image:: img/tla_top_congestion.png
+   :width: 300
+
+The flow SDC leaves scan_en and test_mode free, so the flow's timer also saw
+scan_en to scan_out and test_mode into the pclk domain as one-cycle paths.
+No sign-off mode has them, and at the top they miss by up to 5 ns.
+They took the setup repair's effort, so setup is now repaired once more with
+both held at 0, and the gate before detailed routing reads functional setup.
+
+Detailed route and the ECO
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - functional setup at SS
+     - hold at FF
+     - router markers
+   * - global route
+     - +11.5 ps
+     - +2.2 ps
+     - 
+   * - detailed route
+     - +1.6 ps
+     - -5.0 ps
+     - 2 shorts on M6 at u_lane1's west edge
+   * - ECO, first version (T1)
+     - -243.3 ps
+     - +0.6 ps
+     - 0
+   * - ECO with delay cells barred from slew repair (T2)
+     - see the run table
+     -
+     -
+
+The two shorts were wires of req_data[382] that ended 43 nm inside
+u_lane1's M6 obstruction. The ECO routes again every net that carried a
+marker, and that cleared them.
+The first ECO then broke setup on one path:
+
+.. code-block:: text
+
+   1   38.18  744.44  256.26 1411.25 ^ wire3938/Y (HB1xp67_ASAP7_75t_L)
+                 792.14  105.71 1516.96 ^ u_evt_count.taken$_SDFF_PN0_/D (SDFHx2_ASAP7_75t_R)
+                               -243.31   slack (VIOLATED)
+
+New nets have no extracted parasitics in the ECO, so repair_design sized its
+buffer by wire load (EST-0027) and picked a delay cell for a 38 fF wire.
+The delay cells are now barred while repair_design runs and freed for hold
+repair.
+The same change turned two BUFx24 on the lane's scan_en tree into BUFx16f,
+so the lane was signed off again on the new database (run table, L6).
