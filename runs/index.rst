@@ -154,3 +154,14 @@ A dash means that the stage was not reached.
      - 0
      - 
      - :doc:`t1_top_route`
+   * - T2
+     - 2026-12-22
+     - tla_top
+     - sign-off (whole run), SIGNOFF FAIL
+     - +7.6
+     - 0
+     - +0.6 (FF)
+     - 
+     - 0
+     - 2979
+     - :doc:`t1_top_route`

@@ -1,5 +1,5 @@
-T1 and T2: first clock tree, global route and detailed route of tla_top
-=======================================================================
+T1 and T2: clock tree, routing and first whole sign-off of tla_top
+==================================================================
 
 The placed top (P4) went through the clock tree, global and detailed routing
 against the lane's views of run L6.
@@ -80,9 +80,9 @@ Detailed route and the ECO
      - +0.6 ps
      - 0
    * - ECO with delay cells barred from slew repair (T2)
-     - see the run table
-     -
-     -
+     - +0.2 ps
+     - +0.6 ps
+     - 0
 
 The two shorts were wires of req_data[382] that ended 43 nm inside
 u_lane1's M6 obstruction. The ECO routes again every net that carried a
@@ -101,3 +101,76 @@ The delay cells are now barred while repair_design runs and freed for hold
 repair.
 The same change turned two BUFx24 on the lane's scan_en tree into BUFx16f,
 so the lane was signed off again on the new database (run table, L6).
+
+First whole sign-off of the top (T2)
+------------------------------------
+
+The finish stage filled the T2 database and wrote its GDS with the lane's,
+and the sign-off command ran whole on it.
+That database was routed before the lane's final views existed (their
+difference is two buffer sizes on the lane's scan_en tree), so its run was
+made outside make, with a configuration that differs from
+``signoff/tla_top.toml`` only in the paths of the database and GDS.
+Its figures were not recorded, because the database that make builds (routed
+again with the final views, at +30.2 ps of functional setup after the
+detailed route) is a different one.
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst u_evt_count.taken$_SDFF_PN0_/D 0.3808 ns (at most 0.32)
+   fail removal/shift/SS: -0.041967 ns (at least 0), presetn to u_apb_clk_rst_sync.stage2$_DFF_PN0_/RESETN; 4 of 4 endpoints miss
+   fail drop/VDD: 5.6971 % (at most 2.25), 39.9 mV at u_lane2 (108.864, 187.197)
+   fail drop/VSS: 4.813 % (at most 2.25), 33.7 mV at u_lane3 (108.864, 260.253)
+   fail slew/func/TT: 69.159 ps (at most 60), u_rec_merge.g_lane[2].entry_data[63]$_DFF_P_/CLK; 9 of 4316 pins over
+   SIGNOFF FAIL tla_top (not signed off): 23 passed; failed: structure, crossings, ir, slack, clocks, electrical, record
+
+Structure and crossings failed because the configuration did not yet list
+the 21 unread APB inputs (byte offset, ``apb_penable`` and write data above
+bit 13) or the crossings of the APB handshake and the resets.
+With those entries, ``--only structure,crossings`` on the same database
+passes both.
+The other misses stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup slack at SS, func
+     - +7.6 ps
+     - 0
+   * - hold slack at FF, func
+     - +0.6 ps
+     - 0
+   * - setup slack at SS, shift
+     - +6.82 ns
+     - 0
+   * - removal in shift (presetn)
+     - -42 ps at SS
+     - 0
+   * - static IR drop, VDD and VSS
+     - 5.70%, 4.81%
+     - 2.25%
+   * - clock skew, port skew, latency at SS
+     - 59 ps, 24 ps, 362 ps
+     -
+   * - power in the workload (TT), lanes included
+     - 253 mW, of which 243 mW in the macros and lanes
+     -
+   * - wire length, vias, router violations
+     - 269,930 um, 221,625, 0
+     -
+   * - DRC beyond stock blocks, LVS, levels
+     - pass
+     -
+
+The power and IR figures rest on the macros' power models and typical-only
+views, so they are estimates.
+The project's own checks on the T2 netlists: budgets pass (hold buffers 2.4%
+of cell area, SLVT 186 of 17,883 cells, no off-list cell), flat timing with
+each lane's SPEF passes at FF (hold +0.59 ps, setup +243 ps) and fails at SS
+by 8.9 ps on one path from ``desc3_data[5]``, whose input delay the flat run
+takes from the mean arrival of all registers, lanes included.
+The scan shift simulation of the top was not run on the final netlist this
+time.

@@ -76,8 +76,29 @@ if {$top_spef ne "" || $lane_spef ne ""} {
     exit 1
   }
   # With both levels extracted, a driver without parasitics means that a SPEF
-  # does not belong to its netlist.
+  # does not belong to its netlist. An input port that nothing reads has no
+  # wire at all, so it is left out of the count.
   if {$top_spef ne "" && $lane_spef ne "" && $unannotated > 0} {
+    with_output_to_variable unannotated_report { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    set unread {}
+    foreach name [lrange [split [string trim $unannotated_report] "\n"] 1 end] {
+      set name [string trim $name]
+      if {$name eq "" || [string match "Found *" $name]} continue
+      set net [get_nets -quiet $name]
+      if {[llength [get_ports -quiet $name]] && (![llength $net] || ![llength [get_pins -quiet -of_objects $net]])} {
+        lappend unread $name
+      } else {
+        lappend missing $name
+      }
+    }
+    if {[llength $unread]} {
+      puts "note: [llength $unread] unread input ports have no wire: [join $unread { }]"
+    }
+    set unannotated [llength $missing]
+  }
+  if {$top_spef ne "" && $lane_spef ne "" && $unannotated > 0} {
+    puts "drivers without parasitics: [join [lrange $missing 0 19] { }]"
     puts "FAIL flat timing at $corner: $unannotated drivers have no parasitics"
     exit 1
   }

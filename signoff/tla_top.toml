@@ -41,3 +41,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, by location"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave captures each access in its setup phase, when psel is asserted in idle, and answers in the access phase that follows; the access phase is known from its own state"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest writable field is RDO_CMD at 14 bits, so write data above bit 13 is not stored"
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "request and acknowledge are toggles, each through a two-stage tla_sync2 into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_token", "u_apb.request_data", "u_apb.request_word"]
+reason = "the request bank is loaded before the request toggles and held until the acknowledge returns, and the clk side takes it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_error", "u_apb.response_data"]
+reason = "the response is held in the clk domain from before the acknowledge toggles until the next request, and the pclk side takes it on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset enters through tla_reset_sync, asserted asynchronously and released after two edges of its clock; presetn has one synchronizer per clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode at 1 the synchronizers pass the reset pin straight through, so that scan controls the reset"

@@ -16,31 +16,34 @@ It is built RTL to GDS on ASAP7 with a restricted cell list at 900 MHz, as
 region west and the event macros east.
 
 The design is **not signed off**.
-`tla_lane` has been through the whole flow to GDS, and its first whole
-sign-off run ends `SIGNOFF OPEN` with 25 checks passed and two open (static IR
-drop and electrical, listed in `signoff/pending`).
-`tla_top` is placed, and its clock tree, routing and sign-off run are the work
-in progress.
+`tla_lane` is signed off: its whole run ends `SIGNOFF PASS tla_lane` with
+27 checks passed (run L6).
+`tla_top` has been through the whole flow to GDS, and its first whole run
+(run T2) passed 23 checks and failed seven: static IR drop, one slew pin,
+clock slew at nine pins, removal of `presetn` in the shift mode, two lists of
+the sign-off configuration that were missing then (unread inputs and
+clock-domain crossings, both passing since), and the record of its figures.
+The misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +37.7 ps; top placed +85.6 ps (ideal clocks) | L5, P4 |
-| hold at FF (and SS, TT) | 0 ps | lane +7.5 ps; top not yet measured | L5 |
-| scan shift at 100 MHz | 10 ns | lane setup +6.99 ns, hold +7.5 ps in shift | L5 |
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +35.4 ps; top +7.6 ps at sign-off | L6, T2 |
+| hold at FF (and SS, TT) | 0 ps | lane +7.5 ps; top +0.6 ps at FF in func; in shift, removal of presetn at the synchronizers -42 ps (open) | L6, T2 |
+| scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.82 ns | L6, T2 |
 | descriptor rate per lane | 1000 permille | 1000 at SKID_DEPTH 1 to 4 | bench `workload`, `make skid-sweep` |
 | descriptor to event latency | 15 cycles | 12 | bench `workload` |
 | top outline | 1.5:1 | 198.7 x 298.1 um (1.500) | P4 |
-| partition utilization | 56% at the floorplan | 56.04% at the floorplan, 58.6% after repair and routing | P1, L5 |
+| partition utilization | 56% at the floorplan | 56.04% at the floorplan, 59% after repair and routing | P1, L6 |
 | top channels | 10 um | 6.48 um between lanes, 8.64 um south | P4 |
-| routing layers | lane M6, top M7, power M8 and M9 | lane routed within M6 (no M7 wire) | L5 |
-| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.87% (open); top not measured | L5 |
-| hold buffers | under 8% of cell area | lane 3.4% | L4 |
-| SLVT cells | at most 25% | 0% in both synthesized netlists | S1 |
-| off-list instances | none | none in either synthesized netlist | S1 |
-| DRC and LVS | no error beyond a stock block's | lane: pass | L5 |
-| cells | lane 40,000, top 32,000 | lane 16,130 placed after routing, top 15,863 placed | L5, P4 |
+| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L6, T2 |
+| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.40% VDD, 0.44% VSS; top 5.70% VDD, 4.81% VSS (open) | L6, T2 |
+| hold buffers | under 8% of cell area | lane 2.9%; top 2.4% | L6, T2 |
+| SLVT cells | at most 25% | lane 0.09% (14 cells) in the final netlist; top 1.0% (186 cells) | L6, T2 |
+| off-list instances | none | none in the lane's final netlist; none in the top's | L6, T2 |
+| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L6, T2 |
+| cells | lane 40,000, top 32,000 | lane 16,337 after routing; top 17,883 of its own after routing | L6, T2 |
 
 Run records are in `runs/` (`runs/index.rst`).
 Figures that rest on the SRAM abstracts are estimates, because the macros
@@ -80,3 +83,22 @@ flow through global placement, the floorplan check and `signoff run --early`
 at both levels.
 `make model` runs the Murphi models, outside CI.
 Keep `build/` as a link to a cache folder when working by hand.
+
+## Sign-off and hand-off
+
+    make signoff
+
+It rebuilds both levels from the checkout to GDS, writes the hand-off views
+(`make handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner and
+the SDCs, in `build/handoff/`), runs `signoff run` whole on `tla_lane` and
+then on `tla_top`, and runs the project's own checks on the final netlists
+(`make checks-final`: scan shift through every chain, the four-state reset
+simulation, flat timing at SS and FF with each lane's SPEF, hold buffer and
+SLVT budgets, the restricted list, and the floorplan and scan targets).
+It takes hours and runs outside CI.
+
+## RTL freeze
+
+The RTL is frozen at commit 884637c.
+After it, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and in `doc/design_review.rst`.
