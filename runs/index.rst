@@ -165,3 +165,14 @@ A dash means that the stage was not reached.
      - 0
      - 2979
      - :doc:`t1_top_route`
+   * - T3
+     - 2026-12-22
+     - tla_top
+     - sign-off (whole run, make-built database), SIGNOFF FAIL
+     - +34.4
+     - 0
+     - -0.03 (FF)
+     - 0
+     - 0
+     - 2990
+     - :doc:`t1_top_route`

@@ -18,31 +18,31 @@ region west and the event macros east.
 The design is **not signed off**.
 `tla_lane` is signed off: its whole run ends `SIGNOFF PASS tla_lane` with
 27 checks passed (run L6).
-`tla_top` has been through the whole flow to GDS, and its first whole run
-(run T2) passed 23 checks and failed seven: static IR drop, one slew pin,
-clock slew at nine pins, removal of `presetn` in the shift mode, two lists of
-the sign-off configuration that were missing then (unread inputs and
-clock-domain crossings, both passing since), and the record of its figures.
+`tla_top` has been through the whole flow to GDS, built by make (run T3),
+and its whole run passed 25 checks.
+Open are static IR drop (5.70% against 2.25%), slew at 27 pins, clock slew at
+63 pins, hold at FF by 0.03 ps on one endpoint and removal of `presetn` in
+the shift mode (-30 ps).
 The misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +35.4 ps; top +7.6 ps at sign-off | L6, T2 |
-| hold at FF (and SS, TT) | 0 ps | lane +7.5 ps; top +0.6 ps at FF in func; in shift, removal of presetn at the synchronizers -42 ps (open) | L6, T2 |
-| scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.82 ns | L6, T2 |
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +35.4 ps; top +34.4 ps at sign-off | L6, T3 |
+| hold at FF (and SS, TT) | 0 ps | lane +7.5 ps; top -0.03 ps at FF on one endpoint (open); in shift, removal of presetn at the synchronizers -30 ps (open) | L6, T3 |
+| scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.72 ns | L6, T3 |
 | descriptor rate per lane | 1000 permille | 1000 at SKID_DEPTH 1 to 4 | bench `workload`, `make skid-sweep` |
 | descriptor to event latency | 15 cycles | 12 | bench `workload` |
 | top outline | 1.5:1 | 198.7 x 298.1 um (1.500) | P4 |
 | partition utilization | 56% at the floorplan | 56.04% at the floorplan, 59% after repair and routing | P1, L6 |
 | top channels | 10 um | 6.48 um between lanes, 8.64 um south | P4 |
-| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L6, T2 |
-| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.40% VDD, 0.44% VSS; top 5.70% VDD, 4.81% VSS (open) | L6, T2 |
+| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L6, T2, T3 |
+| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.40% VDD, 0.44% VSS; top 5.70% VDD, 4.81% VSS (open) | L6, T2, T3 |
 | hold buffers | under 8% of cell area | lane 2.9%; top 2.4% | L6, T2 |
 | SLVT cells | at most 25% | lane 0.09% (14 cells) in the final netlist; top 1.0% (186 cells) | L6, T2 |
 | off-list instances | none | none in the lane's final netlist; none in the top's | L6, T2 |
-| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L6, T2 |
+| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L6, T2, T3 |
 | cells | lane 40,000, top 32,000 | lane 16,337 after routing; top 17,883 of its own after routing | L6, T2 |
 
 Run records are in `runs/` (`runs/index.rst`).
