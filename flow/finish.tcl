@@ -5,7 +5,8 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/5_3_eco.odb
+# The last ECO's database: 5_3_eco.odb, or the one that ECO_ODB names
+read_db [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "$build/5_3_eco.odb"}]
 # The kit's FF library of RVT gates gives XOR, XNOR and half adder arcs
 # another timing sense than the SS one. OpenSTA warns on each (STA-1111)
 # and still times them with the FF tables.

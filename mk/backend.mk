@@ -12,7 +12,7 @@ TOP_BELOW = EXTRA_LIBS_SS=$(ABSTRACT_DIR)/tla_lane_SS.lib EXTRA_LIBS_FF=$(ABSTRA
 TOP_BELOW_FILES = $(ABSTRACT_DIR)/tla_lane_SS.lib $(ABSTRACT_DIR)/tla_lane_FF.lib
 
 .PHONY: lane-cts lane-global-route lane-route lane-eco lane-finish
-.PHONY: top-cts top-global-route top-route top-eco top-finish gds handoff
+.PHONY: top-cts top-global-route top-route top-eco top-eco-shift top-finish gds handoff
 
 # tla_lane
 
@@ -75,14 +75,24 @@ top-eco: top-route
 	  $(KIT) $(CELL_LIST) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef,\
 	  SDC=$(TOP_SDC) $(TOP_BELOW))
 
+# Second round in the shift mode: slew, hold and removal on the extraction
+# of the first round
+TOP_SHIFT_SDC_FILES = constraints/tla_top.shift.sdc constraints/common.sdc
+top-eco-shift: top-eco
+	$(call stage,$@,$(TOP_DIR),flow/eco_top.tcl,$(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_4_eco.spef \
+	    $(TOP_DIR)/reports/eco_top_summary.txt,\
+	  $(KIT) $(CELL_LIST) $(TOP_SHIFT_SDC_FILES) $(TOP_BELOW_FILES) $(ABSTRACT_DIR)/tla_lane_TT.lib \
+	    $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.spef,\
+	  SDC=constraints/tla_top.shift.sdc $(TOP_BELOW) EXTRA_LIBS_TT=$(ABSTRACT_DIR)/tla_lane_TT.lib)
+
 # The top's GDS takes in the lane's
-top-finish: top-eco lane-finish
+top-finish: top-eco-shift lane-finish
 	$(call stage,$@,$(TOP_DIR),flow/finish.tcl,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def \
 	    $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds $(foreach corner,$(CORNERS),$(TOP_DIR)/6_final_$(corner).spef) \
 	    $(TOP_DIR)/reports/final_summary.txt $(TOP_DIR)/reports/final.png,\
 	  $(KIT) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(ABSTRACT_DIR)/tla_lane.lef $(LANE_DIR)/6_final.gds \
-	    $(TOP_DIR)/5_3_eco.odb,\
-	  SDC=$(TOP_SDC) $(TOP_BELOW) QT_QPA_PLATFORM=offscreen)
+	    $(TOP_DIR)/5_4_eco.odb,\
+	  SDC=$(TOP_SDC) ECO_ODB=$(TOP_DIR)/5_4_eco.odb $(TOP_BELOW) QT_QPA_PLATFORM=offscreen)
 
 gds: lane-finish top-finish
 
