@@ -176,3 +176,25 @@ A dash means that the stage was not reached.
      - 0
      - 2990
      - :doc:`t1_top_route`
+   * - L7
+     - 2026-12-22
+     - tla_lane
+     - sign-off (whole run, rebuilt by make on a new machine), SIGNOFF PASS
+     - +35.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 2651
+     - :doc:`t4_top_second_eco`
+   * - T4
+     - 2026-12-22
+     - tla_top
+     - sign-off (whole run, second ECO round), SIGNOFF FAIL
+     - +33.8
+     - 0
+     - -1.19 (FF)
+     - 0
+     - 0
+     - 2995
+     - :doc:`t4_top_second_eco`
