@@ -101,7 +101,9 @@ budgets pass (top hold buffers 2.47%, SLVT 181 cells or 1.01%, no off-list
 cell), and flat timing passes at SS (setup +22.9 ps, hold +26.1 ps) and
 misses hold at FF by the same 1.19 ps.
 The floorplan check of the top was not reached in that make run, because
-the flat timing failure stopped it.
+the flat timing failure stopped it; run on its own afterwards
+(``make check-floorplan-top``), it reports the floorplan and scan targets
+met.
 
 IR drop
 -------
