@@ -35,18 +35,19 @@ slave, and sees the lanes as blocks.
      - macros
    * - ``tla_top``
      - 1
-     - 16,000
+     - 16,000 (21,239 at ``SKID_DEPTH`` 4, run S1)
      - 2 fakeram_256x64 (event buffer)
    * - ``tla_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 20,000 each
+     - about 15,000 each (first estimate 20,000)
      - 8 fakeregfile_128x64 (4 bearer, 4 flow)
 
-That makes 36,000 unique and 96,000 placed cells, and 34 macros.
+The customer's estimate was 36,000 unique and 96,000 placed cells, and there
+are 34 macros.
 The one sizing parameter is ``SKID_DEPTH`` at the top (1 to 4, planned 2,
-set to 1 after the first synthesis).
-It is set after the first synthesis to bring the top nearest its 16,000
-cells.
+set to 4 after the first synthesis).
+It is set after the first synthesis to bring the whole design nearest its
+estimate of 36,000 unique and 96,000 placed cells.
 
 Data flow
 ---------
@@ -728,8 +729,13 @@ from the netlist by the same arithmetic.
 The first synthesis (run S1 in ``runs/``) gave the lane 14,926 cells instead
 of 20,000, so the flow's outline is 131.3 x 67.0 um at 56.04% and the die is
 198.7 x 298.1 um (run P4).
-The top's own logic came to 15,895 cells at ``SKID_DEPTH`` 1, the depth
-nearest its plan of 16,000, so ``SKID_DEPTH`` is 1.
+The top's own logic came to 15,895 cells at ``SKID_DEPTH`` 1, 17,728 at 2,
+18,653 at 3 and 21,239 at 4.
+The size rule applies to the whole design, not to the top alone.
+At depth 4 the design has 36,165 unique and 80,943 placed cells against the
+estimate of 36,000 and 96,000, the nearest of the four depths (depth 1 gives
+30,821 and 75,599), so ``SKID_DEPTH`` is 4.
+The lane estimate is corrected to about 15,000 cells.
 
 Die
 ~~~

@@ -4,7 +4,7 @@
 // and the oldest skid entry is offered. desc_ready is registered and is only
 // raised when the port register is certain to be free at the next edge.
 module tla_ingress #(
-  parameter int SKID_DEPTH = 2
+  parameter int SKID_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -4,7 +4,7 @@
 // in the event macros and streamed out on the evt port. The APB slave on pclk
 // reaches the registers, counters and context readout on clk.
 module tla_top #(
-  parameter int SKID_DEPTH = 1
+  parameter int SKID_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

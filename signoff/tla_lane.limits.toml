@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.5  # context macro power model
+
+[[goal]]
+figure = "die_area_um2"            # outline at 56% starting utilization, 8,794 um2 at RTL freeze, 1% for late changes
+max = 8880

@@ -67,3 +67,7 @@ min = 1000
 [[goal]]
 figure = "bench_event_latency_cycles"   # descriptor accepted to event out, without contention
 max = 15
+
+[[goal]]
+figure = "die_area_um2"                 # 1.5:1 outline around four lanes at 56%, 59,235 um2 at RTL freeze, 1% for late changes
+max = 59830
