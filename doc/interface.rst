@@ -230,19 +230,19 @@ the entry.
      - 40
      - a descriptor with ``gtp_s`` set has been seen
    * - ``epoch``
-     - 42:41
-     - transport-loss epoch, incremented modulo 4 at each gap
+     - 48:41
+     - transport-loss epoch (see Epochs)
    * - ``age``
-     - 46:43
+     - 52:49
      - coarse time of last use
    * - ``gap_count``
-     - 52:47
+     - 56:53
      - transport gaps
    * - ``dup_count``
-     - 57:53
+     - 59:57
      - duplicates (a sequence number one behind)
    * - ``reorder_count``
-     - 63:58
+     - 63:60
      - other late packets
 
 .. list-table:: Flow entry (128 bits)
@@ -264,9 +264,9 @@ the entry.
    * - ``hole_lo``
      - 61:46
      - bits 15:0 of the first missing sequence number of the open hole
-   * - ``epoch``
+   * - ``hole_count``
      - 63:62
-     - bearer epoch seen with the flow's last forward segment
+     - holes opened
    * - ``high_ack``
      - 95:64
      - highest acknowledgement number
@@ -274,17 +274,17 @@ the entry.
      - 111:96
      - bytes still missing in the open hole, saturated at 65,535; 0 means no
        hole is open
+   * - ``epoch``
+     - 119:112
+     - bearer epoch seen with the flow's last forward segment
    * - ``age``
-     - 115:112
-     - coarse time of last use
-   * - ``hole_count``
-     - 119:116
-     - holes opened
-   * - ``retx_count``
      - 123:120
+     - coarse time of last use
+   * - ``retx_count``
+     - 125:124
      - after-tap retransmits
    * - ``dupack_count``
-     - 127:124
+     - 127:126
      - duplicate acknowledgements
 
 Processing of a descriptor
@@ -303,7 +303,9 @@ A lookup hits when a valid way of the set holds the tag.
 On a miss a way is allocated.
 The victim is way 0 if it is invalid, else way 1 if it is invalid, else the
 way whose ``(now - age) mod 16`` is larger, and way 0 on a tie.
-The new entry has all counters, ``epoch``, ``hole_lo`` and ``hole_len`` at 0.
+The new entry has all counters, ``hole_lo`` and ``hole_len`` at 0.
+A new bearer takes its ``epoch`` from the lane's allocation counter and a new
+flow from its bearer, as described under Epochs.
 A descriptor that allocates an entry raises no event from that table.
 
 Bearer update
@@ -331,8 +333,8 @@ For a bearer that hits, the descriptor is in exactly one of these states.
      - ``next_seq = gtp_seq + 1``
    * - gap
      - ``d`` is between 1 and 32,767
-     - ``next_seq = gtp_seq + 1``, ``epoch + 1``, ``gap_count + 1``;
-       transport gap of ``d`` packets
+     - ``next_seq = gtp_seq + 1``, ``epoch + 1`` modulo 256,
+       ``gap_count + 1``; transport gap of ``d`` packets
    * - behind
      - ``d`` is 32,768 or more
      - ``dup_count + 1`` when ``d`` is 65,535, else ``reorder_count + 1``;
@@ -346,7 +348,9 @@ Flow update
 The flow table is used only when ``tcp_valid`` is set.
 The segment's length in sequence space is ``L = tcp_len + SYN + FIN``.
 A new flow takes ``next_seq = tcp_seq + L``, ``high_ack = tcp_ack`` and the
-bearer's ``epoch`` after this descriptor's bearer update.
+bearer's ``epoch``.
+Wherever a flow takes the bearer's ``epoch``, for a new flow and in every row
+below, it is the value after this descriptor's bearer update.
 
 For a flow that hits while the bearer state is behind, only ``age`` changes.
 The TCP rows are not evaluated, because a late GTP-U packet carries a segment
@@ -392,9 +396,81 @@ hole is reported as an after-tap retransmit.
 
 When ``tcp_flags.ACK`` is set, ``high_ack`` becomes ``tcp_ack`` if that is
 ahead of it.
-If ``tcp_ack`` equals ``high_ack``, ``tcp_len`` is 0 and neither SYN nor FIN
-is set, ``dupack_count`` is incremented.
+``dupack_count`` is incremented when ``tcp_ack`` equals ``high_ack`` as it
+was before this descriptor, ``tcp_len`` is 0 and neither SYN nor FIN is set.
+The ACK flag is not required for this.
 ``age`` becomes ``now``.
+
+Epochs
+~~~~~~
+
+The epoch tells whether a bearer has seen a transport gap since a flow's
+last forward segment.
+A bearer's ``epoch`` is incremented modulo 256 at every gap, and a flow takes
+its bearer's ``epoch`` with every forward segment.
+A hole is radio or core loss only while the flow's stored ``epoch`` equals
+the bearer's (all eight bits compared), so that a loss already reported as a
+transport gap is not reported again.
+
+Each lane has an 8-bit allocation counter, which is 0 after a ``clk`` reset
+and steps by 85 modulo 256 at every bearer allocation in that lane and at
+nothing else.
+A new bearer's ``epoch`` is the counter's value at its allocation.
+A bearer that is evicted and allocated anew therefore draws an epoch that its
+live flows hold only by chance, and their next hole only moves them on.
+A gap moves the bearer's own epoch on and never takes the counter's value,
+because the counter can come round to the value that a bearer and its flow
+hold.
+For example, bearer B and flow F hold epoch 40, the counter comes round to
+40, GTP-U 102 carrying F's bytes is lost and 103 reports the gap.
+B must then hold 41, not the counter's 40, or the 1,400-byte hole that F
+shows at 104 is reported as radio loss a second time.
+
+The counter steps by 85 rather than 1 because a gap steps a bearer's epoch
+by 1.
+With equal steps, few gaps and allocations bring a reallocated bearer back
+to its flow's epoch.
+For example, B is allocated at counter value c and its flow F takes c.
+Two gaps follow, each with a segment of F, so both hold c + 2.
+B2 evicts B and takes c + 1, then B is allocated again and takes c + 2, so
+F's next hole would be reported as radio loss although the GTP-U sequence
+was never followed across the reallocation.
+With a step of 85, k allocations after c the counter holds c + 85k, which
+for k = 1 to 8 is c + 85, 170, 255, 84, 169, 254, 83 and 168.
+Because 85 is odd, the counter still runs through all 256 values.
+
+The counter's value at an allocation depends on the order in which the
+crossbar grants links, which is free.
+The value of an ``epoch`` is therefore free as well, and only whether a
+flow's ``epoch`` equals its bearer's is defined.
+A readout check must not compare the ``epoch`` fields with expected values,
+although it may compare a flow's ``epoch`` with its bearer's where both have
+been read.
+
+When allocations from different links meet in one lane, their grant order
+also decides which of them draws which value.
+A flow whose bearer was allocated, or allocated again, after the flow's last
+forward segment then compares two epochs that both came from the counter.
+Whether its next hole is class 2 or 3 or raises no event is free, and so is
+whether its ``epoch`` equals its bearer's in a readout.
+A flow whose last forward segment came after its bearer's allocation holds
+the bearer's ``epoch`` until the bearer's next gap, so its result stays
+defined.
+It is also defined when every allocation in the lane between the two came
+from one link, or when those of different links were separated by idle
+periods as described under Readout.
+
+A false match is still possible in two ways.
+A bearer that sees 256 gaps while one of its flows is idle holds that flow's
+epoch again.
+A bearer allocated anew under a flow that outlived it draws the flow's epoch
+when the flow took g gaps of the old bearer and the new allocation is the
+k-th in the lane after the old one, with 85k = g modulo 256.
+Small numbers do not collide, because for g up to 8 this needs k = 256 - 3g
+modulo 256, which is at least 232 allocations.
+Over widely spread numbers of gaps and allocations about one reallocation in
+256 still matches.
+Either way, the next hole of that flow is reported as radio or core loss.
 
 Events
 ~~~~~~
@@ -434,8 +510,23 @@ Readout
 ~~~~~~~
 
 A readout reads one entry by lane, table, set and way, and changes nothing.
-It is ordered after every descriptor that its lane received before it, and
-the order against descriptors still waiting at the desc ports is free.
+It is ordered after every descriptor that the crossbar granted to its lane
+before it, and it never waits for credits.
+A descriptor accepted at a desc port can still wait in the port register or
+in the skid (up to ``SKID_DEPTH`` + 1 = 5 descriptors per link), also behind
+descriptors for other lanes, while the readout is granted ahead of it.
+This happens, for example, while ``evt_ready`` is held low and the lanes'
+credits are at 0.
+The order of a readout against descriptors that were accepted at the desc
+ports but not yet granted is therefore free.
+
+Seen from the ports, the result is defined when no descriptor was accepted
+at any desc port and ``evt_valid`` stayed low for the 40 ``clk`` cycles
+before the write of ``RDO_CMD`` starts.
+The readout then returns the entry as every descriptor accepted before it
+has left it.
+Otherwise it returns the entry as it stood before or after any one of the
+descriptors of its lane that were accepted before the write completed.
 
 APB registers
 -------------
@@ -443,7 +534,12 @@ APB registers
 The slave is APB3 on ``pclk``.
 Every register except ``ID`` lives in the ``clk`` domain, so an access to it
 takes a request and acknowledge handshake across the clock boundary and
-holds ``apb_pready`` low for a few ``pclk`` cycles.
+holds ``apb_pready`` low for some ``pclk`` cycles.
+In the testbench runs at 900 MHz and 100 MHz, a register access held it low
+for at most 4 cycles and a readout (a write of ``RDO_CMD``) for at most 6, and
+the testbench checks both bounds.
+The first access after a reset of either domain can take longer, because it
+may wait for the abandoned request, and took up to 8 cycles there.
 An access completes with ``apb_pslverr`` high and without effect when the
 address is unmapped, when it writes a read-only register, or when the
 ``clk`` domain is in reset or initializing (``STATUS.ready`` is 0).
@@ -500,9 +596,11 @@ Resets and initialization
 
 ``rst_n`` and ``presetn`` can be asserted alone, in any order, at any time.
 
-From the first ``clk`` edge after ``rst_n`` falls until the
+From the second rising edge of ``clk`` after ``rst_n`` falls until the
 initialization after it has finished, no ``desc<i>_ready`` or ``evt_valid``
 is high.
+These registers are reset synchronously from a reset synchronizer that
+asserts asynchronously, so the first edge can come too soon for them.
 Descriptors and events in flight are lost, the tables are invalidated,
 ``CLASS_EN`` returns to 0xF and every counter to 0.
 Each lane writes an invalid entry to all 128 rows of its macros, which takes
@@ -541,6 +639,9 @@ Ordering and contention
        keys, including allocation and eviction
      - each sees the result of every earlier descriptor of its lane, as if
        processed one at a time
+   * - bearer allocations from different links in one lane
+     - they take the allocation counter's values in crossbar grant order,
+       which is free (see Epochs)
    * - a macro row read and written in the same cycle
      - never relied on; the simulation model returns inverted data
    * - a readout and updates in flight in its lane
@@ -565,16 +666,21 @@ Latency and rate
 
 Without contention an event leaves at most 15 cycles after the edge that
 accepted its descriptor.
-Every link sustains one descriptor per clock while its TEIDs are spread over
-the lanes, independent of ``SKID_DEPTH``.
+Every link sustains one descriptor per clock, independent of ``SKID_DEPTH``,
+while in every cycle the four links address four different lanes, as in the
+testbench's workload case.
+When lanes are chosen at random, descriptors of different links meet in one
+lane and block the descriptors behind them, so the rate falls below one per
+clock.
 The evt port sustains one event per clock.
 
 Lane ports
 ----------
 
 ``tla_lane`` is hardened once and placed four times.
-Every input is registered at the lane boundary, except ``rec_ready``, and
-every output comes from a register.
+Every functional input is registered at the lane boundary, except
+``rec_ready``, and every output comes from a register.
+``scan_en`` and ``test_mode`` are not registered.
 Port budgets are given from the mean clock arrival at the lane's registers.
 
 .. list-table::

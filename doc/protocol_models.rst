@@ -197,16 +197,34 @@ that ends CL.
    * - age
      - 4 bits
      - 1 bit
+   * - epochs and the allocation counter
+     - 8 bits
+     - modulo 2
    * - requests in a run
      - any
      - 4
 
-An entry holds its valid bit, key, ``next_seq`` and age.
+An entry holds its valid bit, key, ``next_seq``, epoch and age.
 With sequence numbers modulo 3, a difference of 0 is in order, 1 is a gap
 and 2 is behind, which keeps the three cases of the bearer update.
 The flow update uses the bearer result of the same request in the same UP
 cycle, so a flow entry that hits while its bearer is behind only takes the
 new age.
+
+The epochs follow the interface's Epochs section.
+The lane's allocation counter sits in UP, where a bearer allocation is known
+after the predecessor's result has been taken into account, and a new bearer
+takes its value.
+A gap steps the bearer's epoch, and a flow that moves on takes the epoch of
+the updated bearer.
+Epochs modulo 2 are the smallest size at which the counter and the gaps of
+four requests bring a bearer back to a value that a flow or another bearer
+already holds, so equal epochs of unrelated requests do occur.
+The lane's counter steps by 85, which is 1 modulo 2, so the model's step of
+1 stands for it and the model needed no change for that step.
+For a flow hole behind an in-order bearer, the model takes the loss decision
+the way the lane does, with the bearer's epoch from before its update, and
+compares it with the sequential rule.
 Request ``i`` carries sequence number ``i`` mod 3 in both tables and
 timestamp bit ``i`` mod 2.
 The model does not choose these values freely, because that multiplies the
@@ -231,6 +249,10 @@ The checks are these.
 * In UP, a descriptor's hit, way and entry must equal those that processing
   the requests one at a time in arrival order gives, and a readout must see
   the entry that this sequential processing has left in its set and way.
+  The sequential processing keeps its own allocation counter and computes
+  its own updated entry, which must equal the lane's, epoch included.
+* The loss decision for a hole behind an in-order bearer must equal the
+  sequential one.
 * MT may never use macro read data that is undefined, either because the row
   was written at the edge of the read or because it was not initialized.
 * At most one valid entry in a set of the macros holds a given key.
@@ -239,9 +261,13 @@ The checks are these.
 
 The pipeline never stalls, so the model has no deadlock check, and its last
 states, once the four requests have drained, are simply idle.
-It leaves out counters, epochs, holes, event classes and record contents, the
-record FIFO and credits, a reset in mid-traffic, readouts of set 1, and the
-split of a flow entry over two macros.
+It leaves out the entries' counters, holes, event classes and record
+contents, the record FIFO and credits, a reset in mid-traffic, readouts of
+set 1, and the split of a flow entry over two macros.
+Of the epochs it leaves out ``seq_valid`` (a bearer that hits is taken to
+track its sequence), the wrap of the 8-bit counter and of 256 gaps, which
+the reduced modulus stands for, and the grant order between links, since the
+model has one link.
 The model also shows one cycle of margin at the end of initialization.
 A request taken at the edge of the last initialization write still reads two
 edges later, after that write.
@@ -249,8 +275,9 @@ edges later, after that write.
 Results
 -------
 
-The figures below were measured with four threads.
-The run of ``make model`` took 2 min 39 s, including generation and
+The figures below were measured with four threads, on a machine shared with
+place-and-route runs.
+The run of ``make model`` took 3 min 51 s, including generation and
 compilation.
 
 .. list-table::
@@ -265,13 +292,17 @@ compilation.
    * - messages
      - 567,174
      - 9,740,553
-     - 53 s
+     - 85 s
      - no error
    * - pipeline
-     - 8,352,709
-     - 13,759,013
-     - 41 s
+     - 8,447,679
+     - 13,866,559
+     - 76 s
      - no error
+
+With the epochs the pipeline model has 8,447,679 states against 8,352,709
+before, because an epoch follows almost entirely from the requests that the
+state already holds.
 
 Most of the message model's time goes into the two liveness properties.
 Checked one mode at a time with the same sizes, the modes have 220,881
@@ -308,6 +339,12 @@ Each check was also seen to fail on a copy of a model with one rule broken.
      - hit or victim differs from sequential processing
    * - a readout ignores its predecessor in UP
      - readout differs from sequential processing
+   * - the allocation counter steps on MT's hit instead of UP's
+     - update differs from sequential processing
+   * - a flow takes the bearer's epoch from before the update
+     - update differs from sequential processing
+   * - the loss decision compares the flow's epoch with the counter
+     - loss decision differs from sequential processing
    * - credits handed one cycle before the last initialization write
      - request taken before the last initialization write
 

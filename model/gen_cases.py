@@ -46,6 +46,7 @@ OP_PHASE = 15
 OP_EXPECT_STALL = 16
 OP_BURST = 17
 OP_BURST_STOP = 18
+OP_EPOCH_CHECK = 19
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -63,6 +64,8 @@ TEST_MODE = 4
 RESET_WRITE = 8
 NO_FIRST_ACCESS = 16
 SHORT_PULSE = 32
+AFTER_REQUEST = 64
+SETTLE = 128
 
 # Readout flags
 READ_BACK_COMMAND = 1
@@ -86,13 +89,29 @@ class Watch:
 
 
 def candidate(model, command):
-    """Expected RDO_DATA words as (value, mask); an invalid entry is only checked for valid = 0."""
+    """Expected RDO_DATA words as (value, mask); an invalid entry is only checked for valid = 0.
+
+    The epoch's value is left out, because it depends on the crossbar's grant order."""
     value = model.readout(command)
     if value & 1:
-        return value, (1 << 128) - 1
+        epoch = m.FLOW_EPOCH if command & 1 else m.BEARER_EPOCH
+        return value & ~epoch, ((1 << 128) - 1) ^ epoch
     if command & 1:
         return 0, 1
     return 0, ((1 << 128) - 1) ^ ((1 << 64) - 2)
+
+
+def allocations_to(lane, target):
+    """Bearer allocations that bring the lane's allocation counter to target"""
+    count = ((target - lane.allocation_counter) * m.ALLOCATION_INVERSE) % 256
+    assert (lane.allocation_counter + count * m.ALLOCATION_STEP) & m.EPOCH_MASK == target
+    return count
+
+
+def tables(model):
+    """Both tables of every lane with the epochs left out"""
+    return [([[m.without_epoch(entry) for entry in ways] for ways in lane.bearers],
+             [[m.without_epoch(entry) for entry in ways] for ways in lane.flows]) for lane in model.lanes]
 
 
 class Case:
@@ -117,6 +136,16 @@ class Case:
         self.barriers = []
         self.budget = 20000
         self.summary = {"events": 0}
+
+        # Epoch origins, for the checks that no expected result depends on crossbar grant order
+        self.gated = [0] * m.LANES
+        self.quiescent = False
+        self.bearer_number = 0
+        self.bearer_incarnation = {}
+        self.flow_origin = {}
+        self.window = []
+        self.free_epochs = set()
+        self.epoch_decisions = []
 
     # Identifiers
 
@@ -155,6 +184,8 @@ class Case:
             self.claim((lane, 1, m.flow_index(desc.flow_id)[0]), link)
         desc.pack()
         out = self.model.process(desc)
+        self.follow_epochs(desc, out, link)
+        self.quiescent = False
         index = len(self.links[link])
         self.links[link].append((desc, gap, self.resets))
         if out.event:
@@ -163,6 +194,57 @@ class Case:
         for watch in self.watches:
             watch.update(self.model)
         return out
+
+    def follow_epochs(self, desc, out, link=None):
+        """Tracks which bearer allocation each flow's epoch came from.
+
+        Allocations of different links in one lane between two idle points take the counter's values in
+        grant order. A hole decision or an epoch check that compares epochs of two allocations then depends
+        on that order when either allocation is one of those, which write() rejects."""
+        lane = self.model.lane_of(desc.teid)
+        bearer_key = (lane, out.bearer_set, out.bearer_way)
+        if out.bearer_state == "new":
+            assert link is not None, (self.name, "allocation in a burst")
+            self.bearer_number += 1
+            self.bearer_incarnation[bearer_key] = self.bearer_number
+            self.window.append((lane, link, self.bearer_number))
+        bearer = self.bearer_incarnation[bearer_key]
+        if not desc.tcp_valid:
+            return
+        flow_key = (lane, out.flow_set, out.flow_way)
+        if out.bearer_state == "in_order" and out.flow_case == "hole":
+            self.epoch_decisions.append((self.flow_origin[flow_key], bearer, f"hole on flow {desc.flow_id:#x}"))
+        if out.flow_case in ("new", "in_order", "hole", "overlap"):
+            self.flow_origin[flow_key] = bearer
+
+    def order_free(self, desc):
+        """Whether desc would decide a hole on epochs whose equality may depend on grant order.
+
+        Allocations in the open window count as free, because another link may still allocate in their
+        lane before the window closes."""
+        out = self.peek(desc)
+        if not (desc.tcp_valid and out.bearer_state == "in_order" and out.flow_case == "hole"):
+            return False
+        lane = self.model.lane_of(desc.teid)
+        origin = self.flow_origin[lane, out.flow_set, out.flow_way]
+        bearer = self.bearer_incarnation[lane, out.bearer_set, out.bearer_way]
+        open_window = {number for _, _, number in self.window}
+        return origin != bearer and bool({origin, bearer} & (self.free_epochs | open_window))
+
+    def defined_order(self, desc):
+        """A hole on a flow whose bearer was allocated again since its last segment goes without a GTP-U
+        number, because whether it is radio or core loss depends on the grant order of allocations."""
+        if self.order_free(desc):
+            desc.gtp_s = 0
+            desc.gtp_seq = 0
+        return desc
+
+    def close_window(self):
+        for lane in range(m.LANES):
+            allocations = [(link, number) for where, link, number in self.window if where == lane]
+            if len({link for link, _ in allocations}) > 1:
+                self.free_epochs.update(number for _, number in allocations)
+        self.window = []
 
     def peek(self, desc):
         """Outcome of a descriptor without keeping its updates."""
@@ -191,6 +273,7 @@ class Case:
 
     def gate(self, links=range(m.LANES)):
         for link in links:
+            self.gated[link] = len(self.links[link])
             self.command(OP_GATE, select=link, a=len(self.links[link]))
 
     def wait(self, cycles):
@@ -202,6 +285,9 @@ class Case:
 
     def wait_idle(self, quiet=40):
         self.command(OP_WAIT_IDLE, a=quiet)
+        if self.gated == self.pending():
+            self.close_window()
+            self.quiescent = True
         self.budget += 400
 
     def sync(self, quiet=40):
@@ -252,6 +338,18 @@ class Case:
         for lane, table, way, index in entries:
             self.readout(lane, table, way, index)
 
+    def epoch_relation(self, bearer, flow):
+        """Reads a bearer and a flow entry, whose epochs must be equal exactly when the model's are."""
+        self.readout(*bearer)
+        self.readout(*flow)
+        bearer_epoch = m.Bearer.unpack(self.model.readout(m.readout_command(*bearer))).epoch
+        flow_epoch = m.Flow.unpack(self.model.readout(m.readout_command(*flow))).epoch
+        self.command(OP_EPOCH_CHECK, a=int(bearer_epoch == flow_epoch))
+        assert self.quiescent, (self.name, "epoch check while traffic may still run")
+        self.epoch_decisions.append((self.flow_origin[flow[0], flow[3], flow[2]],
+                                     self.bearer_incarnation[bearer[0], bearer[3], bearer[2]],
+                                     f"epoch check of bearer {bearer} and flow {flow}"))
+
     def check_counters(self):
         self.command(OP_CHECK_COUNTERS)
         self.budget += 800
@@ -267,6 +365,10 @@ class Case:
 
     def clk_reset(self, low_cycles, flags=0, address=m.REG_DESC_COUNT, data=0):
         self.command(OP_CLK_RESET, a=low_cycles, b=flags, c=address, d=data)
+        self.close_window()
+        self.bearer_incarnation = {}
+        self.flow_origin = {}
+        self.quiescent = False
         self.barriers.append((self.pending(), "reset", None))
         self.model.reset()
         self.resets += 1
@@ -280,7 +382,7 @@ class Case:
     def short_pclk_reset(self, offset_ps, width_ps, delay, flags=0, address=0, data=0):
         self.command(OP_PCLK_RESET, a=width_ps | offset_ps << 16, b=delay, c=flags | SHORT_PULSE, d=address,
                      e=data)
-        self.budget += delay + 100
+        self.budget += delay + (300 if flags & SETTLE else 100)
 
     def expect_stall(self):
         self.command(OP_EXPECT_STALL)
@@ -295,7 +397,8 @@ class Case:
         """The bench repeats each link's template for count descriptors, or until stop_bursts when 0.
 
         A pass over the templates must leave the tables as they were, so that every pass raises the same
-        events. A burst without a count can stop anywhere, so there each descriptor alone must do so."""
+        events. A burst without a count can stop anywhere, so there each descriptor alone must do so. Gaps
+        move a bearer's epoch on in every pass, so the epochs are set to where all passes take them."""
         for link, descs in templates.items():
             assert descs and (count == 0 or count % len(descs) == 0), (self.name, link)
             for desc in descs:
@@ -306,19 +409,34 @@ class Case:
                 if desc.tcp_valid:
                     self.claim((lane, 1, m.flow_index(desc.flow_id)[0]), link)
 
+        self.quiescent = False
         before = copy.deepcopy([(lane.bearers, lane.flows) for lane in self.model.lanes])
+        before_without_epochs = tables(self.model)
+        counters = [lane.allocation_counter for lane in self.model.lanes]
         starts = {}
         for link, descs in templates.items():
             starts[link] = len(self.templates[link])
             for desc in descs:
                 out = self.model.process(desc)
+                self.follow_epochs(desc, out)
                 assert out.event is None or out.event.lane == self.model.lane_of(desc.teid)
                 self.templates[link].append((desc, out.event))
                 if count == 0:
                     assert out.event is None, self.name
                     assert [(lane.bearers, lane.flows) for lane in self.model.lanes] == before, self.name
             assert len(self.templates[link]) <= TEMPLATE_MAX, (self.name, link)
-        assert [(lane.bearers, lane.flows) for lane in self.model.lanes] == before, self.name
+        assert tables(self.model) == before_without_epochs, self.name
+        assert [lane.allocation_counter for lane in self.model.lanes] == counters, self.name
+        for lane, (bearers, flows) in zip(self.model.lanes, before):
+            assert lane.flows == flows, self.name
+            for bearer_set, ways in enumerate(bearers):
+                link = self.owner.get((lane.index, 0, bearer_set))
+                if link not in templates or count == 0:
+                    continue
+                passes = count // len(templates[link])
+                for way, entry in enumerate(ways):
+                    step = lane.bearers[bearer_set][way].epoch - entry.epoch
+                    lane.bearers[bearer_set][way].epoch = (entry.epoch + passes * step) & m.EPOCH_MASK
 
         for link, descs in templates.items():
             self.command(OP_BURST, select=link, a=count, b=starts[link], c=len(descs))
@@ -355,13 +473,16 @@ class Case:
                 model.reset()
         for link in range(m.LANES):
             assert events[link] == [(event, index) for event, index, _, _ in self.events[link]], (self.name, link)
-        for ours, theirs in zip(model.lanes, self.model.lanes):
-            assert ours.bearers == theirs.bearers and ours.flows == theirs.flows, self.name
+        assert tables(model) == tables(self.model), self.name
 
     # Output
 
     def write(self):
         self.check_order_free()
+        self.close_window()
+        for origin, bearer, what in self.epoch_decisions:
+            assert origin == bearer or not {origin, bearer} & self.free_epochs, \
+                f"{self.name}: {what} depends on the grant order of bearer allocations"
         assert len(self.commands) <= CMD_MAX, (self.name, len(self.commands))
         assert len(self.candidates) <= RDO_MAX, (self.name, len(self.candidates))
         for link in range(m.LANES):
@@ -656,7 +777,7 @@ def wild_packet(case, tunnel, time, rng):
     else:
         record = ((flow.next_seq + rng.randint(-3000, 3000)) & m.MASK32, rng.randint(0, 1460),
                   m.ACK | rng.getrandbits(3) << 5)
-    return packet(tunnel, time, gtp, flow, record, ack=ack, reserved=reserved)
+    return case.defined_order(packet(tunnel, time, gtp, flow, record, ack=ack, reserved=reserved))
 
 
 def setup_tunnels(case, link, lane, count, bearer_sets, flow_sets, flows_per_tunnel, gtp_s_share=1.0):
@@ -817,7 +938,8 @@ def hazards():
             for _ in range(lose):
                 flow.segment(1000, lose=True)
             record = flow.segment(1000)
-            case.send(link, packet(tunnel, clock(), tunnel.take_gtp(skip), flow, record), gap)
+            desc = packet(tunnel, clock(), tunnel.take_gtp(skip), flow, record)
+            case.send(link, case.defined_order(desc), gap)
 
         # one key back to back: in order, gaps, holes, a duplicate
         for _ in range(6):
@@ -1089,8 +1211,114 @@ def directed():
         case.sync()
         case.readout_all(touched(case, since=since))
 
-    # Hand-worked cases, one link each
+    def way_of(ways, tag):
+        return next(way for way, entry in enumerate(ways) if entry.valid and entry.tag == tag)
+
+    def bearer_entry(made):
+        lane, bearer_set, tag = m.bearer_index(made.teid, made.dir)
+        return lane, 0, way_of(case.model.lanes[lane].bearers[bearer_set], tag), bearer_set
+
+    def flow_entry(made, flow):
+        flow_set, tag = m.flow_index(made.flows[flow].flow_id)
+        return made.lane, 1, way_of(case.model.lanes[made.lane].flows[flow_set], tag), flow_set
+
+    def allocate(link, lane, count, spare):
+        """count new bearers of link in lane, none of them in the set spare"""
+        sets = [4 * j + link for j in range(64) if 4 * j + link != spare]
+        for number in range(count):
+            made = Tunnel(case, link, lane, sets[number % len(sets)])
+            assert send(link, made, None).bearer_state == "new"
+
+    def quiet(out, case_name="in_order"):
+        assert (out.flow_case, out.raised) == (case_name, 0), (out.flow_case, out.raised)
+
+    # Epochs. Each link has its own lane, so that the allocation counter of the lane sees one order.
     case.phase(2)
+    since = case.pending()
+
+    # Bearer evicted and allocated anew while its flow lives on
+    bearer_new = tunnel(0, 1, direction=0)
+    bearer_set = 4 * (set_number[0] - 1)
+    send(0, bearer_new, 1, 0, 0, 1000, time=stamp(rng, 1))
+    send(0, bearer_new, 2, 1, 0, 1000, time=stamp(rng, 1))
+    for now in (2, 3):
+        send(0, Tunnel(case, 0, 1, bearer_set, direction=0), 1, time=stamp(rng, now))
+    assert send(0, bearer_new, 50, time=stamp(rng, 4)).bearer_state == "new"
+
+    # F1 at 1, G1 at 2, F1 with the first gap, G1 with three more and with the fifth, which lost F1's
+    # bytes 2000 to 2999
+    five_gaps = tunnel(1, 2, direction=1)
+    send(1, five_gaps, 1, 0, 0, 1000)
+    send(1, five_gaps, 2, 1, 0, 1000)
+    assert send(1, five_gaps, 4, 0, 1000, 1000).raised == 1
+    for number, gtp in enumerate((6, 8, 10, 12)):
+        assert send(1, five_gaps, gtp, 1, 1000 * (number + 1), 1000).raised == 1
+
+    # B and F at counter value c, two gaps with F's segments take both to c + 2, B2 evicts B, and B comes
+    # back two allocations after c. With a counter step of 1 it would draw c + 2 again, and F's next hole
+    # would be taken for radio loss.
+    reallocated = tunnel(1, 2, direction=0, flows=1)
+    _, bearer_set, _ = m.bearer_index(reallocated.teid, 0)
+    older = Tunnel(case, 1, 2, bearer_set, direction=0)
+    send(1, older, 1, time=stamp(rng, 0))
+    send(1, reallocated, 10, 0, 0, 1000, time=stamp(rng, 1))
+    assert send(1, reallocated, 12, 0, 1000, 1000, time=stamp(rng, 1)).raised == 1
+    assert send(1, reallocated, 14, 0, 2000, 1000, time=stamp(rng, 1)).raised == 1
+    send(1, older, 2, time=stamp(rng, 3))
+    out = send(1, Tunnel(case, 1, 2, bearer_set, direction=0), 1, time=stamp(rng, 4))
+    assert (out.bearer_state, out.bearer_way) == ("new", 1)
+    out = send(1, reallocated, 40, time=stamp(rng, 5))
+    assert (out.bearer_state, out.bearer_way) == ("new", 0)
+    quiet(send(1, reallocated, 41, 0, 5000, 1000, time=stamp(rng, 5)), "hole")
+
+    # The lane's allocation counter comes round to the epoch of F, then GTP-U 102 with F's bytes is lost.
+    # On link 3, three gaps on G while F is idle come first.
+    comes_round = {}
+    for link, lane, early_gaps in ((2, 3, 0), (3, 0, 3)):
+        made = tunnel(link, lane, direction=0)
+        spare = 4 * (set_number[link] - 1) + link
+        allocate(link, lane, allocations_to(case.model.lanes[lane], 40), spare)
+        send(link, made, 99, 0, 0, 1400)
+        send(link, made, 100, 0, 1400, 1400)
+        gtp = 100
+        for number in range(early_gaps):
+            gtp += 2
+            assert send(link, made, gtp, 1, 100 * number, 100).raised == 1
+        _, _, way, flow_set = flow_entry(made, 0)
+        epoch = case.model.lanes[lane].flows[flow_set][way].epoch
+        allocate(link, lane, allocations_to(case.model.lanes[lane], epoch), spare)
+        comes_round[link] = made, gtp + 2
+
+    # SYN, SYN-ACK, data, FIN and the last ACK, each in order only when SYN and FIN count one
+    handshake = tunnel(0, 1, direction=1, flows=1)
+    start = rng.getrandbits(32)
+    segments = ((0, 0, m.SYN), (1, 0, m.SYN | m.ACK), (2, 500, m.ACK | m.PSH), (502, 0, m.ACK | m.FIN),
+                (503, 0, m.ACK))
+    for number, (offset, length, flags) in enumerate(segments):
+        out = send(0, handshake, 7 + number, 0, (start + offset) & m.MASK32, length, flags=flags, ack=77)
+        quiet(out, "new" if number == 0 else "in_order")
+
+    # The first hole under the new bearer only moves F on, the second is radio loss
+    quiet(send(0, bearer_new, 51, 0, 2000, 1000, time=stamp(rng, 4)), "hole")
+    assert send(0, bearer_new, 52, 0, 4000, 1000, time=stamp(rng, 4)).raised == 2
+
+    # F's next segment shows the hole of the lost packet, and a later hole is core loss
+    quiet(send(1, five_gaps, 13, 0, 3000, 1000), "hole")
+    assert send(1, five_gaps, 14, 0, 5000, 1000).raised == 3
+
+    for link, (made, gtp) in comes_round.items():
+        assert send(link, made, gtp + 1).raised == 1
+        quiet(send(link, made, gtp + 2, 0, 4200, 1400), "hole")
+        assert send(link, made, gtp + 3, 0, 7000, 1400).raised == 2
+    case.sync()
+    pairs = [(bearer_new, 0), (bearer_new, 1), (five_gaps, 0), (five_gaps, 1), (comes_round[2][0], 0),
+             (comes_round[3][0], 0), (comes_round[3][0], 1), (reallocated, 0)]
+    for made, flow in pairs:
+        case.epoch_relation(bearer_entry(made), flow_entry(made, flow))
+    case.readout_all(touched(case, since=since), limit=32)
+
+    # Hand-worked cases, one link each
+    case.phase(3)
     since = case.pending()
 
     # Segment lost before the tap, then its fill
@@ -1129,7 +1357,7 @@ def directed():
     send(3, t, 104, 0, 4000, 1000)
     finish(since)
 
-    case.phase(3)
+    case.phase(4)
     since = case.pending()
 
     # 501 before 500, a duplicate, a pure ACK and a FIN behind, a real retransmit
@@ -1170,7 +1398,7 @@ def directed():
     send(3, t, 8, 0, 850, 200)
     finish(since)
 
-    case.phase(4)
+    case.phase(5)
     since = case.pending()
 
     # Counters up to saturation
@@ -1221,7 +1449,7 @@ def directed():
     finish(since)
 
     # Class enables: a disabled class is not sent, the tables still move
-    case.phase(5)
+    case.phase(6)
     for enables in (0x0, 0xE, 0x8, 0x6, 0x9, 0x1):
         since = case.pending()
         case.set_class_en(enables)
@@ -1239,7 +1467,7 @@ def directed():
     check_idle_state(case)
 
     # Every CLASS_EN value in every lane, with each loss class in both directions
-    case.phase(6)
+    case.phase(7)
     since = case.pending()
     for enables in (0x4, 0xB, 0x2, 0xD, 0x0, 0xF, 0x1, 0xE, 0x8, 0x7, 0x3, 0xC, 0x5, 0xA, 0x6, 0x9):
         case.set_class_en(enables)
@@ -1264,7 +1492,7 @@ def directed():
     case.readout_all(touched(case, since=since), limit=24)
 
     # Holes whose size has one bit set at each of bits 16 to 30, and sizes around 65,535
-    case.phase(7)
+    case.phase(8)
     since = case.pending()
     sizes = [1 << bit for bit in range(16, 31)] + [0xFFFE, 0xFFFF, 0x10000, 0x10001, 0x1FFFF, 0x7FFFFFFF]
     for link in range(m.LANES):
@@ -1755,6 +1983,21 @@ def pclk_resets():
     case.pclk_reset(4, 2, TEST_MODE)
     case.apb_read(m.REG_STATUS, 1, 1)
     case.readout(*stable[5])
+
+    # Pulses of 400 ps inside a low phase of clk and between two rising pclk edges, while the request of an
+    # access is up. In test mode neither side sees them, so the access may still end, and the host waits
+    # before the next one. A clk side that alone takes the pulse holds the handshake for good.
+    case.phase(4)
+    for number, delay in enumerate((1, 3, 5, 6, 2, 4)):
+        mode = TEST_MODE if number % 3 else 0
+        flags = mode | ACCESS_IN_FLIGHT | AFTER_REQUEST | SETTLE
+        if number % 2:
+            case.short_pclk_reset(50, 400, delay, flags, m.REG_STATUS)
+        else:
+            case.short_pclk_reset(50, 400, delay, flags | WRITE_IN_FLIGHT, m.REG_RDO_CMD,
+                                  m.readout_command(*stable[number]))
+        case.apb_read(m.REG_CLASS_EN, 0xB, 0xF)
+        case.readout(*stable[number + 1])
 
     case.wait_idle()
     check_idle_state(case)

@@ -3,6 +3,7 @@
 from dataclasses import dataclass, fields, replace
 
 MASK16 = 0xFFFF
+EPOCH_MASK = 0xFF
 MASK32 = 0xFFFFFFFF
 HALF16 = 1 << 15
 HALF32 = 1 << 31
@@ -17,6 +18,11 @@ SYN = 0x02
 RST = 0x04
 PSH = 0x08
 ACK = 0x10
+
+# A gap steps a bearer's epoch by 1, so the allocation counter steps by an odd value far from 1. It still
+# runs through all 256 values, and a few gaps and allocations do not bring an epoch back.
+ALLOCATION_STEP = 85
+ALLOCATION_INVERSE = 253
 
 CLASS_GAP = 1
 CLASS_RADIO = 2
@@ -167,11 +173,11 @@ class Bearer(Packed):
         ("tag", 1, 23),
         ("next_seq", 24, 16),
         ("seq_valid", 40, 1),
-        ("epoch", 41, 2),
-        ("age", 43, 4),
-        ("gap_count", 47, 6),
-        ("dup_count", 53, 5),
-        ("reorder_count", 58, 6),
+        ("epoch", 41, 8),
+        ("age", 49, 4),
+        ("gap_count", 53, 4),
+        ("dup_count", 57, 3),
+        ("reorder_count", 60, 4),
     )
 
 
@@ -181,11 +187,11 @@ class Flow(Packed):
     tag: int = 0
     next_seq: int = 0
     hole_lo: int = 0
-    epoch: int = 0
+    hole_count: int = 0
     high_ack: int = 0
     hole_len: int = 0
+    epoch: int = 0
     age: int = 0
-    hole_count: int = 0
     retx_count: int = 0
     dupack_count: int = 0
 
@@ -194,13 +200,13 @@ class Flow(Packed):
         ("tag", 1, 13),
         ("next_seq", 14, 32),
         ("hole_lo", 46, 16),
-        ("epoch", 62, 2),
+        ("hole_count", 62, 2),
         ("high_ack", 64, 32),
         ("hole_len", 96, 16),
-        ("age", 112, 4),
-        ("hole_count", 116, 4),
-        ("retx_count", 120, 4),
-        ("dupack_count", 124, 4),
+        ("epoch", 112, 8),
+        ("age", 120, 4),
+        ("retx_count", 124, 2),
+        ("dupack_count", 126, 2),
     )
 
 
@@ -246,6 +252,7 @@ class Lane:
     def reset(self):
         self.bearers = [[Bearer() for _ in range(WAYS)] for _ in range(BEARER_SETS)]
         self.flows = [[Flow() for _ in range(WAYS)] for _ in range(FLOW_SETS)]
+        self.allocation_counter = 0
 
     def process(self, desc, class_en=0xF):
         out = Outcome()
@@ -256,7 +263,9 @@ class Lane:
         ways = self.bearers[bearer_set]
         way, hit = choose_way(ways, bearer_tag, now)
         if not hit:
-            bearer = Bearer(valid=1, tag=bearer_tag, seq_valid=desc.gtp_s, age=now)
+            bearer = Bearer(valid=1, tag=bearer_tag, seq_valid=desc.gtp_s, epoch=self.allocation_counter,
+                            age=now)
+            self.allocation_counter = (self.allocation_counter + ALLOCATION_STEP) & EPOCH_MASK
             if desc.gtp_s:
                 bearer.next_seq = (desc.gtp_seq + 1) & MASK16
             state = "new"
@@ -277,7 +286,7 @@ class Lane:
                     state = "gap"
                     out.gap = distance
                     bearer.next_seq = (desc.gtp_seq + 1) & MASK16
-                    bearer.epoch = (bearer.epoch + 1) & 3
+                    bearer.epoch = (bearer.epoch + 1) & EPOCH_MASK
                     saturating_increment(bearer, "gap_count")
                 else:
                     state = "behind"
@@ -406,6 +415,21 @@ class Analyzer:
         """RDO_DATA0 to RDO_DATA3 after a readout."""
         value = self.readout(command)
         return [(value >> (32 * word)) & MASK32 for word in range(4)]
+
+
+def field_mask(entry_type, name):
+    low, width = next((low, width) for field, low, width in entry_type.LAYOUT if field == name)
+    return ((1 << width) - 1) << low
+
+
+# The epoch's value depends on crossbar grant order, so only its equality between a flow and its bearer is
+# defined. Readout checks leave these bits out.
+BEARER_EPOCH = field_mask(Bearer, "epoch")
+FLOW_EPOCH = field_mask(Flow, "epoch")
+
+
+def without_epoch(entry):
+    return replace(entry, epoch=0)
 
 
 def entry_fields(entry):

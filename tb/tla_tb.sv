@@ -34,6 +34,7 @@ module tla_tb;
   localparam int OP_EXPECT_STALL = 16;
   localparam int OP_BURST = 17;
   localparam int OP_BURST_STOP = 18;
+  localparam int OP_EPOCH_CHECK = 19;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -48,6 +49,9 @@ module tla_tb;
   localparam int RESET_WRITE = 8;
   localparam int NO_FIRST_ACCESS = 16;
   localparam int SHORT_PULSE = 32;
+  localparam int AFTER_REQUEST = 64;
+  localparam int SETTLE = 128;
+  localparam int SETTLE_PCLK = 16;
   localparam int READ_BACK_COMMAND = 1;
 
   // APB map
@@ -63,6 +67,8 @@ module tla_tb;
   localparam int QUIET_AFTER_RESET = 128;
   localparam int PROGRESS_LIMIT = 30000;
   localparam int APB_LIMIT = 400;
+  localparam int REGISTER_WAIT_LIMIT = 4;
+  localparam int READOUT_WAIT_LIMIT = 6;
   localparam real PCLK_PERIOD = 10.0;
 
   // Ports
@@ -185,6 +191,19 @@ module tla_tb;
   int timed_events = 0;
   int drain_left = 0;
   bit drain_started = 1'b0;
+
+  // APB wait states. The first access after a reset of either domain and the first readout after one are
+  // left out, because they may wait for an abandoned request.
+  int reset_marks = 0;
+  int register_marks = 0;
+  int readout_marks = 0;
+  int register_wait_max = 0;
+  int readout_wait_max = 0;
+  int after_reset_wait_max = 0;
+
+  // Last entry read from each table, for the epoch check
+  logic [127:0] last_entry [2];
+  bit entry_read [2] = '{1'b0, 1'b0};
 
   // Totals for the closing line
   int total_desc = 0;
@@ -404,7 +423,7 @@ module tla_tb;
       return;
     if (scan_out !== '0)
       fail($sformatf("scan_out %h while scan_en is low", scan_out));
-    if ((!rst_n && rst_low_edges >= 1) || quiet_left > 0) begin
+    if ((!rst_n && rst_low_edges >= 2) || quiet_left > 0) begin
       if (desc_ready !== 4'b0)
         fail($sformatf("desc ready %b during reset or initialization", desc_ready));
       if (evt_valid !== 1'b0)
@@ -601,6 +620,9 @@ module tla_tb;
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
     int waited = 0;
+    int marks = reset_marks;
+    bit readout = write && address[11:2] == REG_RDO_CMD[11:2];
+    bit timed;
     if ($realtime != apb_free_at)
       @(negedge pclk);
     apb_psel = 1'b1;
@@ -627,6 +649,24 @@ module tla_tb;
     apb_penable = 1'b0;
     apb_free_at = $realtime;
     total_accesses++;
+
+    // Wait states of accesses that cross to the clk domain
+    timed = !error && address[11:2] != REG_ID[11:2] && marks == reset_marks && register_marks == marks
+            && (!readout || readout_marks == marks);
+    if (timed && readout) begin
+      if (waited > READOUT_WAIT_LIMIT)
+        fail($sformatf("readout held pready low for %0d pclk cycles", waited));
+      readout_wait_max = waited > readout_wait_max ? waited : readout_wait_max;
+    end else if (timed) begin
+      if (waited > REGISTER_WAIT_LIMIT)
+        fail($sformatf("access to %h held pready low for %0d pclk cycles", address, waited));
+      register_wait_max = waited > register_wait_max ? waited : register_wait_max;
+    end else if (!error) begin
+      after_reset_wait_max = waited > after_reset_wait_max ? waited : after_reset_wait_max;
+    end
+    register_marks = reset_marks;
+    if (readout)
+      readout_marks = reset_marks;
   endtask
 
   task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expect_data,
@@ -678,6 +718,8 @@ module tla_tb;
       if (((value ^ word[127:0]) & word[255:128]) === '0)
         found = 1'b1;
     end
+    last_entry[command[0]] = value;
+    entry_read[command[0]] = 1'b1;
     if (!found) begin
       word = vectors[RDO_BASE + start + count - 1];
       fail($sformatf("readout of %s %0d way %0d lane %0d: got %h, expected %h%s",
@@ -685,6 +727,18 @@ module tla_tb;
                      command[1], command[13:12], value, word[127:0],
                      count > 1 ? $sformatf(" or one of %0d earlier values", count - 1) : ""));
     end
+  endtask
+
+  // The epoch's value is free, only whether a flow's equals its bearer's is checked
+  task automatic epoch_check(input bit equal);
+    logic [7:0] bearer_epoch = last_entry[0][48:41];
+    logic [7:0] flow_epoch = last_entry[1][119:112];
+    if (!entry_read[0] || !entry_read[1])
+      fail("epoch check before a bearer and a flow readout");
+    if (equal && bearer_epoch !== flow_epoch)
+      fail($sformatf("bearer epoch %h and flow epoch %h should be equal", bearer_epoch, flow_epoch));
+    if (!equal && bearer_epoch === flow_epoch)
+      fail($sformatf("bearer epoch %h and flow epoch %h should differ", bearer_epoch, flow_epoch));
   endtask
 
   task automatic check_counters();
@@ -753,6 +807,7 @@ module tla_tb;
 
   task automatic assert_clk_reset();
     rst_n = 1'b0;
+    reset_marks++;
     reset_cycle = cycle;
     resets++;
     if (resets >= MAX_RESETS)
@@ -864,6 +919,10 @@ module tla_tb;
         end
       join_none
       @(posedge pclk);
+
+      // The slave raises its request at the next edge
+      if (flags & AFTER_REQUEST)
+        @(posedge pclk);
     end
     repeat (delay) @(negedge clk);
     if (flags & SHORT_PULSE)
@@ -871,6 +930,7 @@ module tla_tb;
     else
       #0.2;
     access_generation++;
+    reset_marks++;
     presetn = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -884,6 +944,12 @@ module tla_tb;
       repeat (low_pclk) @(negedge pclk);
     presetn = 1'b1;
     apb_free_at = $realtime;
+
+    // With SETTLE the host leaves the slave alone long enough for an abandoned access to end either way
+    if (flags & SETTLE) begin
+      repeat (SETTLE_PCLK) @(negedge pclk);
+      apb_free_at = $realtime;
+    end
     if (flags & TEST_MODE) begin
       fork
         begin
@@ -954,6 +1020,7 @@ module tla_tb;
       OP_EXPECT_STALL: expect_stall();
       OP_BURST: start_burst(select, int'(a), int'(b), int'(c));
       OP_BURST_STOP: burst_left[select] = 0;
+      OP_EPOCH_CHECK: epoch_check(a[0]);
       default: fail($sformatf("unknown command %0d", op));
     endcase
   endtask
@@ -988,6 +1055,9 @@ module tla_tb;
     $display("checked %0d descriptors, %0d events, %0d readouts, %0d APB accesses", total_desc, total_events,
              total_readouts, total_accesses);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE register_wait_max %0d", register_wait_max);
+    $display("FIGURE readout_wait_max %0d", readout_wait_max);
+    $display("FIGURE after_reset_wait_max %0d", after_reset_wait_max);
     $display("BENCH PASS");
     $finish;
   end

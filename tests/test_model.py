@@ -1,5 +1,6 @@
 """Hand-worked cases for the reference model."""
 
+import copy
 import os
 import sys
 import unittest
@@ -82,19 +83,24 @@ class Layouts(unittest.TestCase):
         self.assertEqual(e.pack(), 3 | 1 << 3 | 2 << 4 | 0x01234567 << 6 | 0xFFFF << 38 | 0x3FF << 54)
 
     def test_entry_bits(self):
-        b = m.Bearer(valid=1, tag=0x400001, next_seq=0xBEEF, seq_valid=1, epoch=2, age=9,
-                     gap_count=63, dup_count=31, reorder_count=1)
-        self.assertEqual(b.pack(), 0x07FFCDBEEF800003)
+        b = m.Bearer(valid=1, tag=0x400001, next_seq=0xBEEF, seq_valid=1, epoch=0xA5, age=9,
+                     gap_count=15, dup_count=7, reorder_count=1)
+        self.assertEqual(b.pack(), 0x1FF34BBEEF800003)
         self.assertEqual(m.Bearer.unpack(b.pack()), b)
-        f = m.Flow(valid=1, tag=0x1FFF, next_seq=0xFFFFFFFF, hole_lo=0x8001, epoch=3,
-                   high_ack=0x01020304, hole_len=0xFFFF, age=0xA, hole_count=1, retx_count=2,
-                   dupack_count=0xF)
+        f = m.Flow(valid=1, tag=0x1FFF, next_seq=0xFFFFFFFF, hole_lo=0x8001, hole_count=2,
+                   high_ack=0x01020304, hole_len=0xFFFF, epoch=0x5A, age=0xA, retx_count=1,
+                   dupack_count=3)
         word = f.pack()
         self.assertEqual(word & 0x3FFF, 0x3FFF)
         self.assertEqual((word >> 14) & 0xFFFFFFFF, 0xFFFFFFFF)
         self.assertEqual((word >> 46) & 0xFFFF, 0x8001)
-        self.assertEqual((word >> 62) & 3, 3)
-        self.assertEqual(word >> 64, 0xF21AFFFF01020304)
+        self.assertEqual((word >> 62) & 3, 2)
+        self.assertEqual(word >> 64, 0xDA5AFFFF01020304)
+        self.assertEqual(m.Flow.unpack(word), f)
+
+    def test_epoch_masks(self):
+        self.assertEqual(m.BEARER_EPOCH, 0xFF << 41)
+        self.assertEqual(m.FLOW_EPOCH, 0xFF << 112)
 
 
 class BearerStates(unittest.TestCase):
@@ -144,14 +150,21 @@ class BearerStates(unittest.TestCase):
 
     def test_counters_saturate(self):
         self.lane.process(desc(seq=0))
-        for step in range(70):
+        for step in range(14):
             self.lane.process(desc(seq=2 * step + 2))
-        self.assertEqual(self.bearer().gap_count, 63)
-        self.assertEqual(self.bearer().epoch, 70 & 3)
-        for _ in range(70):
-            self.lane.process(desc(seq=140))
-            self.lane.process(desc(seq=100))
-        self.assertEqual((self.bearer().dup_count, self.bearer().reorder_count), (31, 63))
+        self.assertEqual(self.bearer().gap_count, 14)
+        for step in range(14, 300):
+            self.lane.process(desc(seq=2 * step + 2))
+        self.assertEqual(self.bearer().gap_count, 15)
+        self.assertEqual(self.bearer().epoch, 300 & 0xFF)
+        for _ in range(6):
+            self.lane.process(desc(seq=600))
+            self.lane.process(desc(seq=500))
+        self.assertEqual((self.bearer().dup_count, self.bearer().reorder_count), (6, 6))
+        for _ in range(20):
+            self.lane.process(desc(seq=600))
+            self.lane.process(desc(seq=500))
+        self.assertEqual((self.bearer().dup_count, self.bearer().reorder_count), (7, 15))
 
 
 class FlowCases(unittest.TestCase):
@@ -303,25 +316,31 @@ class FlowCases(unittest.TestCase):
         self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=1, ack=0x8))
         self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=1, ack=0x20, flags=m.PSH, length=5))
         self.assertEqual((self.flow().high_ack, self.flow().dupack_count), (0x10, 0))
-        for step in range(3):
+        for step in range(2):
             self.lane.process(desc(seq=5 + step, flow=FLOW_F, tcp_seq=6, ack=0x10))
-        self.assertEqual(self.flow().dupack_count, 3)
+        self.assertEqual(self.flow().dupack_count, 2)
         # data or FIN with the same ack is not a duplicate acknowledgement
-        self.lane.process(desc(seq=8, flow=FLOW_F, tcp_seq=6, ack=0x10, length=4, flags=DATA))
-        self.lane.process(desc(seq=9, flow=FLOW_F, tcp_seq=10, ack=0x10, flags=m.ACK | m.FIN))
-        self.assertEqual(self.flow().dupack_count, 3)
+        self.lane.process(desc(seq=7, flow=FLOW_F, tcp_seq=6, ack=0x10, length=4, flags=DATA))
+        self.lane.process(desc(seq=8, flow=FLOW_F, tcp_seq=10, ack=0x10, flags=m.ACK | m.FIN))
+        self.assertEqual(self.flow().dupack_count, 2)
         for step in range(20):
-            self.lane.process(desc(seq=10 + step, flow=FLOW_F, tcp_seq=11, ack=0x10))
-        self.assertEqual(self.flow().dupack_count, 15)
+            self.lane.process(desc(seq=9 + step, flow=FLOW_F, tcp_seq=11, ack=0x10))
+        self.assertEqual(self.flow().dupack_count, 3)
 
     def test_flow_counters_saturate(self):
         self.lane.process(desc(seq=0, flow=FLOW_F, tcp_seq=0, length=10))
-        for step in range(20):
+        for step in range(2):
             self.lane.process(desc(seq=1 + step, flow=FLOW_F, tcp_seq=100 * step + 100, length=10))
-        self.assertEqual(self.flow().hole_count, 15)
-        for step in range(20):
+        self.assertEqual(self.flow().hole_count, 2)
+        for step in range(2, 20):
+            self.lane.process(desc(seq=1 + step, flow=FLOW_F, tcp_seq=100 * step + 100, length=10))
+        self.assertEqual(self.flow().hole_count, 3)
+        for step in range(2):
             self.lane.process(desc(seq=21 + step, flow=FLOW_F, tcp_seq=0, length=10))
-        self.assertEqual(self.flow().retx_count, 15)
+        self.assertEqual(self.flow().retx_count, 2)
+        for step in range(2, 20):
+            self.lane.process(desc(seq=21 + step, flow=FLOW_F, tcp_seq=0, length=10))
+        self.assertEqual(self.flow().retx_count, 3)
 
     def test_no_tcp(self):
         out = self.lane.process(desc(seq=3))
@@ -408,6 +427,168 @@ class Allocation(unittest.TestCase):
         self.assertEqual(words[0] | words[1] << 32 | words[2] << 64 | words[3] << 96, entry.pack())
         bearer_words = analyzer.readout_words(m.readout_command(0, 0, 0, 5))
         self.assertEqual(bearer_words[2:], [0, 0])
+
+
+class Epochs(unittest.TestCase):
+    def setUp(self):
+        self.lane = m.Lane(LANE)
+
+    def teid(self, tag, bearer_set=BEARER_SET):
+        return m.unmix(tag << 10 | bearer_set << 2 | LANE)
+
+    def bearer(self, tag=KEY_TAG):
+        return next(entry for entry in self.lane.bearers[BEARER_SET] if entry.valid and entry.tag == tag)
+
+    def flow(self):
+        return self.lane.flows[8][0]
+
+    def allocate_elsewhere(self, count, first_tag=0x100):
+        """count new bearers in the lane, none in the set of TEID"""
+        sets = [number for number in range(m.BEARER_SETS) if number != BEARER_SET]
+        for number in range(count):
+            teid = self.teid(first_tag + number, sets[number % len(sets)])
+            out = self.lane.process(desc(teid=teid, seq=number, time=0x00800000))
+            self.assertEqual(out.bearer_state, "new")
+
+    def test_bearer_reallocated_under_live_flow(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=1000, time=0x00100000))
+
+        # two tunnels of the same set evict the bearer, the flow stays
+        for tag, time in ((0x1111, 0x00200000), (0x2222, 0x00300000)):
+            self.lane.process(desc(teid=self.teid(tag), seq=1, time=time))
+        self.assertFalse(any(entry.valid and entry.tag == KEY_TAG for entry in self.lane.bearers[BEARER_SET]))
+        self.assertEqual(self.lane.process(desc(seq=50, time=0x00400000)).bearer_state, "new")
+        before = (self.flow().epoch, self.bearer().epoch)
+
+        # the first hole under the new bearer only moves the flow on
+        out = self.lane.process(desc(seq=51, flow=FLOW_F, tcp_seq=2000, length=1000, time=0x00400000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("in_order", "hole", 0))
+        self.assertNotEqual(*before)
+        self.assertEqual(self.flow().epoch, self.bearer().epoch)
+        out = self.lane.process(desc(seq=52, flow=FLOW_F, tcp_seq=4000, length=1000, time=0x00400000))
+        self.assertEqual((out.raised, out.event.size), (2, 1000))
+
+    def test_five_gaps_while_flow_idle(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=1000))
+        self.lane.process(desc(seq=2, flow=FLOW_G, tcp_seq=0, length=1000))
+
+        # F's last segment comes with the first gap, G's packets with the next three
+        out = self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=1000, length=1000))
+        self.assertEqual((out.raised, out.flow_case), (1, "in_order"))
+        for number, seq in enumerate((6, 8, 10)):
+            out = self.lane.process(desc(seq=seq, flow=FLOW_G, tcp_seq=1000 * (number + 1), length=1000))
+            self.assertEqual(out.raised, 1)
+
+        # GTP-U 11 carried F's bytes 2000 to 2999 and G's packet 12 reports the fifth gap
+        out = self.lane.process(desc(seq=12, flow=FLOW_G, tcp_seq=4000, length=1000))
+        self.assertEqual((out.raised, out.event.size), (1, 1))
+        out = self.lane.process(desc(seq=13, flow=FLOW_F, tcp_seq=3000, length=1000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("in_order", "hole", 0))
+
+    def c1_sequence(self, early_gaps):
+        """B and F at one epoch, the counter comes round to it, then GTP-U 102 with F's bytes is lost"""
+        self.allocate_elsewhere(40)
+        self.lane.process(desc(seq=99, flow=FLOW_F, tcp_seq=0, length=1400))
+        epoch = self.bearer().epoch
+        self.assertEqual(self.flow().epoch, epoch)
+        self.lane.process(desc(seq=100, flow=FLOW_F, tcp_seq=1400, length=1400))
+
+        # G's packets carry the early gaps while F is idle
+        seq = 100
+        g_seq = 0
+        for _ in range(early_gaps):
+            seq += 2
+            out = self.lane.process(desc(seq=seq, flow=FLOW_G, tcp_seq=g_seq, length=100))
+            self.assertEqual(out.bearer_state, "gap")
+            g_seq += 100
+        self.allocate_elsewhere(255, first_tag=0x1000)
+
+        # a new bearer here would draw the epoch of B and F again
+        lane = copy.deepcopy(self.lane)
+        probe = lane.process(desc(teid=self.teid(0x3333, BEARER_SET ^ 1), seq=0))
+        self.assertEqual(lane.bearers[BEARER_SET ^ 1][probe.bearer_way].epoch, epoch)
+
+        out = self.lane.process(desc(seq=seq + 3, flow=FLOW_G, tcp_seq=g_seq, length=100))
+        self.assertEqual((out.bearer_state, out.raised, out.event.size), ("gap", 1, 2))
+        out = self.lane.process(desc(seq=seq + 4, flow=FLOW_F, tcp_seq=4200, length=1400))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("in_order", "hole", 0))
+
+    def test_c1_counter_comes_round(self):
+        self.c1_sequence(early_gaps=0)
+
+    def test_c1_after_three_gaps(self):
+        self.c1_sequence(early_gaps=3)
+
+    def test_counter_counts_bearer_allocations_only(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=10))
+        first = self.bearer().epoch
+
+        # flow allocations, gaps and hits leave the counter
+        self.lane.process(desc(seq=5, flow=FLOW_G, tcp_seq=0, length=10))
+        self.lane.process(desc(seq=9, flow=m.flow_id_for(20, 1), tcp_seq=0, length=10))
+        self.lane.process(desc(seq=10))
+        self.allocate_elsewhere(1)
+        self.lane.process(desc(teid=self.teid(0x1111), seq=1))
+        self.assertEqual(self.bearer(0x1111).epoch, (first + 2 * m.ALLOCATION_STEP) & 0xFF)
+
+    def test_allocation_step(self):
+        self.assertEqual(m.ALLOCATION_STEP * m.ALLOCATION_INVERSE % 256, 1)
+        values = set()
+        counter = 0
+        for _ in range(256):
+            values.add(counter)
+            counter = (counter + m.ALLOCATION_STEP) & 0xFF
+        self.assertEqual(len(values), 256)
+        offsets = [m.ALLOCATION_STEP * k % 256 for k in range(1, 9)]
+        self.assertEqual(offsets, [85, 170, 255, 84, 169, 254, 83, 168])
+
+    def test_reallocated_two_allocations_after_two_gaps(self):
+        # X holds way 0, so that B lands in way 1 at counter c
+        x_teid = self.teid(0x1111)
+        self.lane.process(desc(teid=x_teid, seq=1, time=0x00000000))
+        c = self.lane.allocation_counter
+        self.lane.process(desc(seq=10, flow=FLOW_F, tcp_seq=0, length=1000, time=0x00100000))
+        self.assertEqual((self.bearer().epoch, self.flow().epoch), (c, c))
+
+        # two gaps, each with a segment of F, take B and F to c + 2
+        for number, seq in enumerate((12, 14)):
+            out = self.lane.process(desc(seq=seq, flow=FLOW_F, tcp_seq=1000 * (number + 1), length=1000,
+                                         time=0x00100000))
+            self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("gap", "in_order", 1))
+        self.assertEqual((self.bearer().epoch, self.flow().epoch), ((c + 2) & 0xFF, (c + 2) & 0xFF))
+
+        # X is used again, B2 evicts B, then B comes back and evicts X
+        self.lane.process(desc(teid=x_teid, seq=2, time=0x00300000))
+        out = self.lane.process(desc(teid=self.teid(0x2222), seq=1, time=0x00400000))
+        self.assertEqual((out.bearer_state, out.bearer_way), ("new", 1))
+        out = self.lane.process(desc(seq=40, time=0x00500000))
+        self.assertEqual((out.bearer_state, out.bearer_way), ("new", 0))
+        self.assertEqual(self.bearer().epoch, (c + 2 * m.ALLOCATION_STEP) & 0xFF)
+        self.assertNotEqual(self.bearer().epoch, self.flow().epoch)
+
+        # F's next hole comes after GTP-U that was never tracked across the reallocation
+        out = self.lane.process(desc(seq=41, flow=FLOW_F, tcp_seq=5000, length=1000, time=0x00500000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("in_order", "hole", 0))
+
+    def test_counter_per_lane_from_reset(self):
+        analyzer = m.Analyzer()
+        for number in range(3):
+            analyzer.process(desc(teid=m.unmix(number << 10 | 7 << 2 | 0), seq=0))
+        analyzer.process(desc(seq=0))
+        entry = analyzer.readout(m.readout_command(LANE, 0, 0, BEARER_SET))
+        self.assertEqual(m.Bearer.unpack(entry).epoch, 0)
+        analyzer.reset()
+        analyzer.process(desc(teid=m.unmix(5 << 10 | 7 << 2 | 0), seq=0))
+        entry = analyzer.readout(m.readout_command(0, 0, 0, 7))
+        self.assertEqual(m.Bearer.unpack(entry).epoch, 0)
+
+    def test_residual_after_256_gaps(self):
+        # the specification accepts a false match after 256 gaps with the flow idle
+        self.lane.process(desc(seq=0, flow=FLOW_F, tcp_seq=0, length=100))
+        for step in range(256):
+            self.lane.process(desc(seq=2 * step + 2))
+        out = self.lane.process(desc(seq=513, flow=FLOW_F, tcp_seq=200, length=100))
+        self.assertEqual((out.flow_case, out.raised), ("hole", 2))
 
 
 class ClassEnables(unittest.TestCase):

@@ -6,6 +6,7 @@ const
   BEARER_KEYS: 4;
   FLOW_KEYS: 2;
   SEQ_MODULUS: 3;
+  EPOCHS: 2;
   REQUEST_BUDGET: 4;
   DESCRIPTOR_CHOICES: BEARER_KEYS * (FLOW_KEYS + 1);
   READOUT_CHOICES: 2 * WAYS;
@@ -17,16 +18,19 @@ type
   way_t: 0..WAYS-1;
   key_t: 0..BEARER_KEYS-1;
   seq_t: 0..SEQ_MODULUS-1;
+  epoch_t: 0..EPOCHS-1;
   time_t: 0..1;
   index_t: 0..REQUEST_BUDGET-1;
 
   -- Sequence numbers are modulo 3, so that a difference of 0 is in order,
   -- 1 is ahead (a gap) and 2 is behind. Age keeps one timestamp bit, which
-  -- is enough to make either way the older one.
+  -- is enough to make either way the older one. Epochs count modulo 2, so
+  -- that the allocation counter and the gaps come round within a run.
   entry_t: record
     valid: boolean;
     key: key_t;
     next_seq: seq_t;
+    epoch: epoch_t;
     age: time_t;
   end;
 
@@ -89,6 +93,10 @@ var
   requests_sent: 0..REQUEST_BUDGET;
   requests_emitted: 0..REQUEST_BUDGET;
 
+  -- bearer allocation counters, the lane's in UP and the sequential one
+  allocation_counter: epoch_t;
+  shadow_counter: epoch_t;
+
 -- Table helpers
 
 -- Bearer keys 0 to 2 share set 0, so that a third key evicts, and bearer
@@ -133,22 +141,35 @@ begin
   return (seq + SEQ_MODULUS - old.next_seq) % SEQ_MODULUS = 2;
 end;
 
+function gap(old: entry_t; seq: seq_t): boolean;
+begin
+  return (seq + SEQ_MODULUS - old.next_seq) % SEQ_MODULUS = 1;
+end;
+
 -- One table update as in the processing rules. A flow entry that hits
--- while the bearer is behind only takes the new age.
-function updated(hit: boolean; old: entry_t; key: key_t; seq: seq_t;
-                 now: time_t; frozen: boolean): entry_t;
+-- while the bearer is behind only takes the new age. A new bearer takes
+-- its epoch from the allocation counter, a gap steps it, and a flow that
+-- moves on takes the epoch of the updated bearer.
+function updated(t: table_t; hit: boolean; old: entry_t; key: key_t;
+                 seq: seq_t; now: time_t; frozen: boolean;
+                 epoch: epoch_t): entry_t;
 var
   entry: entry_t;
 begin
   entry.valid := true;
   entry.key := key;
   entry.age := now;
+  entry.epoch := epoch;
   if !hit then
     entry.next_seq := (seq + 1) % SEQ_MODULUS;
   elsif frozen | behind(old, seq) then
     entry.next_seq := old.next_seq;
+    entry.epoch := old.epoch;
   else
     entry.next_seq := (seq + 1) % SEQ_MODULUS;
+    if t = BEARER then
+      entry.epoch := gap(old, seq) ? (old.epoch + 1) % EPOCHS : old.epoch;
+    endif;
   endif;
   return entry;
 end;
@@ -205,7 +226,14 @@ var
   way: way_t;
   shadow_way: way_t;
   input: entry_t;
+  shadow_hit: boolean;
+  shadow_entry: entry_t;
   bearer_behind: boolean;
+  bearer_in_order: boolean;
+  bearer_old_epoch: epoch_t;
+  bearer_epoch: epoch_t;
+  shadow_behind: boolean;
+  shadow_epoch: epoch_t;
   flow_choice: 0..FLOW_KEYS;
   now: time_t;
   seq: seq_t;
@@ -279,16 +307,48 @@ begin
         endif;
 
         input := ways[way];
+        shadow_hit := hits(shadow[t][s], key);
         up.write[t].valid := true;
         up.write[t].set := s;
         up.write[t].way := way;
         if t = BEARER then
-          up.write[t].entry := updated(hit, input, key, seq, old_mt.now, false);
+          up.write[t].entry := updated(t, hit, input, key, seq, old_mt.now, false, allocation_counter);
+          -- the lane steps by 85, which is 1 modulo EPOCHS
+          if !hit then
+            allocation_counter := (allocation_counter + 1) % EPOCHS;
+          endif;
           bearer_behind := hit & behind(input, seq);
+          bearer_in_order := hit & input.next_seq = seq;
+          if hit then
+            bearer_old_epoch := input.epoch;
+          else
+            undefine bearer_old_epoch;
+          endif;
+          bearer_epoch := up.write[t].entry.epoch;
+
+          shadow_entry := updated(t, shadow_hit, shadow[t][s][shadow_way], key, seq, old_mt.now, false,
+                                  shadow_counter);
+          if !shadow_hit then
+            shadow_counter := (shadow_counter + 1) % EPOCHS;
+          endif;
+          shadow_behind := shadow_hit & behind(shadow[t][s][shadow_way], seq);
+          shadow_epoch := shadow_entry.epoch;
         else
-          up.write[t].entry := updated(hit, input, key, seq, old_mt.now, bearer_behind);
+          up.write[t].entry := updated(t, hit, input, key, seq, old_mt.now, bearer_behind, bearer_epoch);
+          shadow_entry := updated(t, shadow_hit, shadow[t][s][shadow_way], key, seq, old_mt.now,
+                                  shadow_behind, shadow_epoch);
+
+          -- A hole behind an in-order bearer is radio or core loss when the
+          -- epochs match. The lane compares with the bearer's epoch from
+          -- before its update, which an in-order bearer keeps.
+          if hit & bearer_in_order & gap(input, seq) then
+            assert (input.epoch = bearer_old_epoch)
+                   = (shadow[t][s][shadow_way].epoch = shadow_epoch)
+                   "loss decision differs from sequential processing";
+          endif;
         endif;
-        shadow[t][s][way] := up.write[t].entry;
+        assert up.write[t].entry = shadow_entry "update differs from sequential processing";
+        shadow[t][s][shadow_way] := shadow_entry;
       else
         undefine up.write[t];
         up.write[t].valid := false;
@@ -429,6 +489,8 @@ begin
   clear_result(wb);
   requests_sent := 0;
   requests_emitted := 0;
+  allocation_counter := 0;
+  shadow_counter := 0;
 end;
 
 -- clk
