@@ -97,21 +97,23 @@ module tla_evt_buffer (
   end
 
   tla_evt_ram u_evt_ram0 (
-    .clk        (clk),
-    .enable     (bank_enable[0]),
-    .write      (bank_write[0]),
-    .address    (bank_address[0]),
-    .write_data (in_data),
-    .read_data  (bank_read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[0]),
+    .write       (bank_write[0]),
+    .address     (bank_address[0]),
+    .write_data  (in_data),
+    .read_data   (bank_read_data[0])
   );
 
   tla_evt_ram u_evt_ram1 (
-    .clk        (clk),
-    .enable     (bank_enable[1]),
-    .write      (bank_write[1]),
-    .address    (bank_address[1]),
-    .write_data (in_data),
-    .read_data  (bank_read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[1]),
+    .write       (bank_write[1]),
+    .address     (bank_address[1]),
+    .write_data  (in_data),
+    .read_data   (bank_read_data[1])
   );
 
   // in_ready is taken from the count before this edge's moves, which keeps

@@ -1,6 +1,7 @@
 // Event buffer bank, one 256x64 single-port macro
 module tla_evt_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,8 +9,18 @@ module tla_evt_ram (
   output logic [63:0] read_data
 );
 
+  // The macro draws its clock energy on every edge, enabled or not
+  logic macro_clk;
+
+  tla_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -159,6 +159,7 @@ module tla_lane (
   logic [22:0] rm_btag;
   logic [6:0]  rm_fset;
   logic [12:0] rm_ftag;
+  logic        rm_flow_read;
 
   always_ff @(posedge rm_clk) begin
     rm_readout <= rq_readout;
@@ -180,6 +181,7 @@ module tla_lane (
     rm_btag <= {rq_dir, key[31:10]};
     rm_fset <= rq_readout ? rq_teid[8:2] : (rq_flow_id[6:0] ^ rq_flow_id[13:7]);
     rm_ftag <= rq_flow_id[19:7];
+    rm_flow_read <= rq_readout ? rq_teid[0] : rq_tcp_valid;
   end
 
   // Table macros
@@ -218,6 +220,7 @@ module tla_lane (
 
   tla_ctx_ram u_bearer_ram0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (rm_valid & ~rm_bset[0]),
     .read_row     (rm_bset[7:1]),
     .read_data    (bearer_data[0]),
@@ -228,6 +231,7 @@ module tla_lane (
 
   tla_ctx_ram u_bearer_ram1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (rm_valid & ~rm_bset[0]),
     .read_row     (rm_bset[7:1]),
     .read_data    (bearer_data[1]),
@@ -238,6 +242,7 @@ module tla_lane (
 
   tla_ctx_ram u_bearer_ram2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (rm_valid & rm_bset[0]),
     .read_row     (rm_bset[7:1]),
     .read_data    (bearer_data[2]),
@@ -248,6 +253,7 @@ module tla_lane (
 
   tla_ctx_ram u_bearer_ram3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (rm_valid & rm_bset[0]),
     .read_row     (rm_bset[7:1]),
     .read_data    (bearer_data[3]),
@@ -258,7 +264,8 @@ module tla_lane (
 
   tla_ctx_ram u_flow_ram0 (
     .clk          (clk),
-    .read_enable  (rm_valid),
+    .test_enable  (scan_en),
+    .read_enable  (rm_valid & rm_flow_read),
     .read_row     (rm_fset),
     .read_data    (flow_data[0]),
     .write_enable (init_busy | (cl_fwrite & ~cl_fway)),
@@ -268,7 +275,8 @@ module tla_lane (
 
   tla_ctx_ram u_flow_ram1 (
     .clk          (clk),
-    .read_enable  (rm_valid),
+    .test_enable  (scan_en),
+    .read_enable  (rm_valid & rm_flow_read),
     .read_row     (rm_fset),
     .read_data    (flow_data[1]),
     .write_enable (init_busy | (cl_fwrite & ~cl_fway)),
@@ -278,7 +286,8 @@ module tla_lane (
 
   tla_ctx_ram u_flow_ram2 (
     .clk          (clk),
-    .read_enable  (rm_valid),
+    .test_enable  (scan_en),
+    .read_enable  (rm_valid & rm_flow_read),
     .read_row     (rm_fset),
     .read_data    (flow_data[2]),
     .write_enable (init_busy | (cl_fwrite & cl_fway)),
@@ -288,7 +297,8 @@ module tla_lane (
 
   tla_ctx_ram u_flow_ram3 (
     .clk          (clk),
-    .read_enable  (rm_valid),
+    .test_enable  (scan_en),
+    .read_enable  (rm_valid & rm_flow_read),
     .read_row     (rm_fset),
     .read_data    (flow_data[3]),
     .write_enable (init_busy | (cl_fwrite & cl_fway)),
@@ -370,11 +380,11 @@ module tla_lane (
 
     assign bearer_read_valid[w] = bearer_read[w][0];
     assign bearer_read_match[w] = bearer_read[w][0] & (bearer_read[w][23:1] == rd_btag);
-    assign bearer_read_idle[w] = rd_now - bearer_read[w][46:43];
+    assign bearer_read_idle[w] = rd_now - bearer_read[w][52:49];
 
     assign flow_read_valid[w] = flow_read[w][0];
     assign flow_read_match[w] = flow_read[w][0] & (flow_read[w][13:1] == rd_ftag);
-    assign flow_read_idle[w] = rd_now - flow_read[w][115:112];
+    assign flow_read_idle[w] = rd_now - flow_read[w][123:120];
   end
 
   // Compares with the requests ahead
@@ -625,8 +635,28 @@ module tla_lane (
     up_fentry <= flow_entry;
   end
 
+  // Bearer allocation counter
+  // A new bearer takes its epoch from here. Only allocations move it, never a
+  // gap, and it lives in UP, so back-to-back allocations count in arrival
+  // order like the rest of the bearer state. It steps by 85 rather than 1,
+  // because a gap steps a bearer's epoch by 1: with equal steps, a bearer
+  // evicted after two gaps and allocated again two allocations later would
+  // draw the epoch that its flow still holds.
+  localparam logic [7:0] ALLOCATION_STEP = 8'd85;
+
+  logic [7:0] allocation_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocation_epoch <= 8'd0;
+    end else if (up_bwrite & ~up_bhit) begin
+      allocation_epoch <= allocation_epoch + ALLOCATION_STEP;
+    end
+  end
+
   logic [63:0]  bearer_new;
-  logic [1:0]   bearer_epoch;
+  logic [7:0]   bearer_epoch;
+  logic [7:0]   bearer_old_epoch;
   logic         bearer_behind;
   logic         bearer_in_order;
   logic         bearer_gap;
@@ -638,47 +668,50 @@ module tla_lane (
   logic [15:0]  flow_hole_size;
 
   tla_lane_bearer_update u_bearer_update (
-    .readout      (up_readout),
-    .hit          (up_bhit),
-    .same_as_prev (up_bsame),
-    .stored_entry (up_bentry),
-    .prev_entry   (cl_bentry),
-    .tag          (up_btag),
-    .gtp_s        (up_gtp_s),
-    .gtp_seq      (up_gtp_seq),
-    .gtp_next     (up_gtp_next),
-    .now          (up_now),
-    .entry        (bearer_new),
-    .epoch        (bearer_epoch),
-    .behind       (bearer_behind),
-    .in_order     (bearer_in_order),
-    .gap          (bearer_gap),
-    .gap_size     (bearer_gap_size)
+    .readout          (up_readout),
+    .hit              (up_bhit),
+    .same_as_prev     (up_bsame),
+    .stored_entry     (up_bentry),
+    .prev_entry       (cl_bentry),
+    .tag              (up_btag),
+    .gtp_s            (up_gtp_s),
+    .gtp_seq          (up_gtp_seq),
+    .gtp_next         (up_gtp_next),
+    .now              (up_now),
+    .allocation_epoch (allocation_epoch),
+    .entry            (bearer_new),
+    .epoch            (bearer_epoch),
+    .old_epoch        (bearer_old_epoch),
+    .behind           (bearer_behind),
+    .in_order         (bearer_in_order),
+    .gap              (bearer_gap),
+    .gap_size         (bearer_gap_size)
   );
 
   tla_lane_flow_update u_flow_update (
-    .readout       (up_readout),
-    .hit           (up_fhit),
-    .same_as_prev  (up_fsame),
-    .stored_entry  (up_fentry),
-    .prev_entry    (cl_fentry),
-    .tag           (up_ftag),
-    .tcp_seq       (up_tcp_seq),
-    .tcp_ack       (up_tcp_ack),
-    .seg_end       (up_seg_end),
-    .seg_end_low   (up_seg_end_low),
-    .length        (up_length),
-    .length_zero   (up_length_zero),
-    .pure_ack      (up_pure_ack),
-    .ack_flag      (up_ack_flag),
-    .now           (up_now),
-    .bearer_behind (bearer_behind),
-    .bearer_epoch  (bearer_epoch),
-    .entry         (flow_new),
-    .hole          (flow_hole),
-    .retransmit    (flow_retransmit),
-    .epoch_match   (flow_epoch_match),
-    .hole_size     (flow_hole_size)
+    .readout          (up_readout),
+    .hit              (up_fhit),
+    .same_as_prev     (up_fsame),
+    .stored_entry     (up_fentry),
+    .prev_entry       (cl_fentry),
+    .tag              (up_ftag),
+    .tcp_seq          (up_tcp_seq),
+    .tcp_ack          (up_tcp_ack),
+    .seg_end          (up_seg_end),
+    .seg_end_low      (up_seg_end_low),
+    .length           (up_length),
+    .length_zero      (up_length_zero),
+    .pure_ack         (up_pure_ack),
+    .ack_flag         (up_ack_flag),
+    .now              (up_now),
+    .bearer_behind    (bearer_behind),
+    .bearer_epoch     (bearer_epoch),
+    .bearer_old_epoch (bearer_old_epoch),
+    .entry            (flow_new),
+    .hole             (flow_hole),
+    .retransmit       (flow_retransmit),
+    .epoch_match      (flow_epoch_match),
+    .hole_size        (flow_hole_size)
   );
 
   // CL stage

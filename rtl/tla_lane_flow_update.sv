@@ -20,7 +20,8 @@ module tla_lane_flow_update (
   input  logic         ack_flag,
   input  logic [3:0]   now,
   input  logic         bearer_behind,
-  input  logic [1:0]   bearer_epoch,
+  input  logic [7:0]   bearer_epoch,
+  input  logic [7:0]   bearer_old_epoch,
 
   output logic [127:0] entry,
   output logic         hole,
@@ -32,12 +33,12 @@ module tla_lane_flow_update (
   logic [127:0] base;
   logic [31:0]  expected;
   logic [15:0]  hole_lo;
-  logic [1:0]   epoch;
+  logic [1:0]   hole_count;
   logic [31:0]  high_ack;
   logic [15:0]  hole_len;
-  logic [3:0]   hole_count;
-  logic [3:0]   retx_count;
-  logic [3:0]   dupack_count;
+  logic [7:0]   epoch;
+  logic [1:0]   retx_count;
+  logic [1:0]   dupack_count;
 
   logic         evaluate;
   logic [31:0]  delta;
@@ -63,11 +64,11 @@ module tla_lane_flow_update (
   logic [31:0]  next_seq_new;
   logic [15:0]  hole_lo_new;
   logic [15:0]  hole_len_new;
-  logic [1:0]   epoch_new;
+  logic [7:0]   epoch_new;
   logic [31:0]  high_ack_new;
-  logic [3:0]   hole_count_new;
-  logic [3:0]   retx_count_new;
-  logic [3:0]   dupack_count_new;
+  logic [1:0]   hole_count_new;
+  logic [1:0]   retx_count_new;
+  logic [1:0]   dupack_count_new;
   logic         unused_bits;
 
   // Forwarded state select
@@ -75,12 +76,12 @@ module tla_lane_flow_update (
 
   assign expected = base[45:14];
   assign hole_lo = base[61:46];
-  assign epoch = base[63:62];
+  assign hole_count = base[63:62];
   assign high_ack = base[95:64];
   assign hole_len = base[111:96];
-  assign hole_count = base[119:116];
-  assign retx_count = base[123:120];
-  assign dupack_count = base[127:124];
+  assign epoch = base[119:112];
+  assign retx_count = base[125:124];
+  assign dupack_count = base[127:126];
 
   // Segment against the expected sequence
   assign evaluate = hit & ~bearer_behind;
@@ -112,7 +113,11 @@ module tla_lane_flow_update (
 
   // Events
   assign hole = evaluate & ahead;
-  assign epoch_match = epoch == bearer_epoch;
+
+  // A hole counts only behind an in-order bearer, which keeps its epoch, so
+  // the compare takes the epoch from before the bearer update and runs
+  // beside the bearer's sequence compare instead of after it.
+  assign epoch_match = epoch == bearer_old_epoch;
 
   // Next entry
   assign advance_taken = ~hit | (evaluate & advance);
@@ -130,15 +135,15 @@ module tla_lane_flow_update (
                       : (evaluate & fill_front) ? hole_len - length
                       : hole_len;
 
-  assign hole_count_new = (hole_count & {4{hit}}) + {3'd0, hole & ~&hole_count};
-  assign retx_count_new = (retx_count & {4{hit}}) + {3'd0, retransmit & ~&retx_count};
-  assign dupack_count_new = (dupack_count & {4{hit}}) + {3'd0, dupack & ~&dupack_count};
+  assign hole_count_new = (hole_count & {2{hit}}) + {1'b0, hole & ~&hole_count};
+  assign retx_count_new = (retx_count & {2{hit}}) + {1'b0, retransmit & ~&retx_count};
+  assign dupack_count_new = (dupack_count & {2{hit}}) + {1'b0, dupack & ~&dupack_count};
 
   // Only the signs and the top of room are used
   assign unused_bits = ^{end_delta[30:0], ack_delta[30:0], room[15:0]};
 
   assign entry = readout ? base
-               : {dupack_count_new, retx_count_new, hole_count_new, now, hole_len_new,
-                  high_ack_new, epoch_new, hole_lo_new, next_seq_new, tag, 1'b1};
+               : {dupack_count_new, retx_count_new, now, epoch_new, hole_len_new,
+                  high_ack_new, hole_count_new, hole_lo_new, next_seq_new, tag, 1'b1};
 
 endmodule
