@@ -4,6 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan.
 A second review read the plan again later.
+The changes made at closure, after RTL freeze, were reviewed in the same way
+(rows C1 to C3), and the plan and interface as changed were then given to one
+more reviewer with the requirements alone (rows C4 onward).
 Every finding below was worked as a concrete case, and the plan or the
 specification was changed where the case held.
 The last column names the bench run (``+test=NAME`` of ``tb/tla_tb.sv``),
@@ -182,3 +185,144 @@ model test or flow run that covers the finding.
        set, and both entries are full. The rule stands as specified and is
        listed as a weakness.
      - ``tests/test_model.py`` (victim cases); ``hazard``
+   * - S4
+     - Bearer B and flow F hold epoch 0. B is evicted and allocated anew,
+       again at epoch 0, and the GTP-U packet that carried F's next bytes
+       is lost meanwhile, so F's next segment shows a radio hole. Four gaps
+       of B while F is idle bring a 2-bit epoch back to F's value in the
+       same way. Either way a transport loss is reported as radio or core
+       loss.
+     - serious
+     - The epoch is 8 bits in both entries. A gap adds one to the bearer's
+       own epoch, and an allocation loads a lane-wide counter that advances
+       at every bearer allocation. A false match now needs 256 gaps while
+       the flow is idle, or one reallocation in about 256 under a flow that
+       outlived its bearer. Changed at closure, after RTL freeze.
+     - ``tests/test_model.py`` (``test_bearer_reallocated_under_live_flow``,
+       ``test_five_gaps_while_flow_idle``); ``directed``
+   * - S5
+     - The sequence space of a segment must count SYN and FIN, or a SYN, a
+       SYN-ACK or a FIN is taken for a hole or a retransmission.
+     - minor
+     - The interface already counts a segment as ``tcp_len`` + SYN + FIN.
+     - ``directed``: SYN, SYN-ACK, data, FIN and the last ACK of one flow,
+       with no event
+   * - C1
+     - With the epoch loaded from the lane counter at every gap, B and F
+       hold 40, the counter comes round to 40, GTP-U 102 carrying F's bytes
+       is lost, 103 reports the gap and B draws 40 again, so 104 shows a
+       1,400-byte radio hole for a loss already reported.
+     - serious
+     - A gap moves the bearer's own epoch on by one. The counter is used
+       only at an allocation and advances only then.
+     - ``tests/test_model.py`` (``test_c1_counter_comes_round``,
+       ``test_c1_after_three_gaps``); ``directed``
+   * - C2
+     - With the macro clocks gated, 9 of the 16 clock pins of a lane still
+       toggle every cycle of the workload, so a lane falls only from 58.6 to
+       about 42 mW and the top's drop from 5.7% to about 4.1%, still above
+       2.25%.
+     - serious
+     - The flow macros are read only for descriptors with TCP fields or a
+       flow readout. The top's grid is rebuilt from a breakdown of the drop
+       by layer and via, and the lane's abstract gives its supply pins
+       where its current rises into M6.
+     - lane and top power before and after, and the top's IR figure and
+       its breakdown, in the run records
+   * - C3
+     - Two new tunnels offered to one lane in one cycle are granted in
+       either order, so their bearers draw counter values 0 and 1 in either
+       order, and a model that takes one descriptor at a time cannot
+       predict a readout of the epoch.
+     - minor
+     - The interface states that the epoch's value is free and only whether
+       a flow's epoch equals its bearer's is defined. Readout checks mask
+       the epoch fields and compare the flow's with the bearer's where both
+       are read.
+     - ``readout``, ``directed`` and ``hazard`` readout checks
+   * - C4
+     - With ``evt_ready`` held low and a lane's credits at 0, a descriptor
+       accepted at a desc port waits in the port register while a readout,
+       which needs no credit, is granted ahead of it. Which descriptors a
+       lane has received cannot be seen at the top's ports, so the readout's
+       expected value is undefined there.
+     - serious
+     - The interface makes the order free against descriptors accepted but
+       not yet granted, and gives the port-level rule that a bench uses.
+     - ``readout`` with ``evt_ready`` held low; readout checks accept the
+       entry before and after each such descriptor
+   * - C5
+     - A flow whose bearer is allocated anew in a cycle in which another
+       link allocates in the same lane takes part in the free grant order,
+       so whether its next hole is radio loss depends on that order.
+     - serious
+     - The interface states the outcome as free in that case, and the
+       vector generator asserts that no expected event depends on it.
+     - ``make vectors`` (generator assertion)
+   * - C6
+     - The plan kept a fallback that moved slow nets onto M7 over the lanes,
+       which are now reserved for power, and gave the M7 straps no extent.
+     - serious
+     - The fallback is removed; the region grows instead. M7 over the lane
+       column carries only power, at the width and pitch the plan gives.
+     - global route of the top (M7 usage over the lanes) and the top's IR
+       run
+   * - C7
+     - The lane's supply pins are drawn as pieces of its M6 straps between
+       its V5 vias, so a top M7 strap that lands over a V5 via position
+       meets no pin piece and gets no V6 via, on every lane at once.
+     - minor
+     - The top's M7 straps over the lanes are placed by query so that each
+       crosses pin pieces, and the grid check counts the V6 vias onto every
+       lane.
+     - ``make check-floorplan-top``; top IR run
+   * - C8
+     - A bearer allocated at counter value c and its flow F take c; two
+       gaps bring both to c + 2; B2 evicts B and takes c + 1; B comes back
+       and takes c + 2, equal to F's, so F's next hole is reported as radio
+       loss. With a step of 1 the false-match rate is far above one in 256
+       when few allocations separate an eviction from the reallocation.
+     - minor
+     - The allocation counter steps by 85, which is odd, so it still runs
+       through all 256 values, and one to eight allocations give offsets of
+       83 or more. Changed at closure, after RTL freeze.
+     - ``tests/test_model.py``; ``directed``
+   * - C9
+     - Plan and interface disagreed on whether a descriptor that allocates
+       a bearer can raise a flow event, which epoch a hitting flow stores,
+       and whether a duplicate acknowledgement compares with the old or the
+       new ``high_ack``.
+     - minor
+     - The interface states each rule once and the plan follows it.
+     - ``tests/test_model.py``; ``directed``
+   * - C10
+     - The rate claim held only for the workload's pattern; with a random
+       lane choice per link, head-of-line blocking keeps a link well below
+       one descriptor per clock at any skid depth.
+     - minor
+     - The interface and the plan define the rate for traffic in which the
+       four links address four different lanes in every cycle.
+     - ``workload``; ``make skid-sweep``
+   * - C11
+     - ``desc_ready`` is a register with a synchronous reset, so a fall of
+       ``rst_n`` just before an edge can leave it high for one more cycle.
+     - minor
+     - The interface promises no ``desc_ready`` from the second rising edge
+       after ``rst_n`` falls.
+     - ``clk_reset``
+   * - C12
+     - Sizes and floorplan figures in the plan were those of an older lane
+       outline and of ``SKID_DEPTH`` 2, and the die formula did not give the
+       built die.
+     - minor
+     - The plan's tables and formulas were brought to runs S1, P4 and this
+       rebuild.
+     - ``make check-floorplan``, ``make check-floorplan-top``
+   * - C13
+     - The interface gave no bound on the ``pclk`` cycles of an access, and
+       said that every lane input was registered, which ``scan_en`` and
+       ``test_mode`` are not.
+     - minor
+     - The bound is stated from the bench, and the statement covers the
+       functional inputs only.
+     - ``readout``, ``apb_reset``

@@ -35,7 +35,7 @@ slave, and sees the lanes as blocks.
      - macros
    * - ``tla_top``
      - 1
-     - 16,000 (21,239 at ``SKID_DEPTH`` 4, run S1)
+     - 21,239 at ``SKID_DEPTH`` 4 (run S1, first estimate 16,000)
      - 2 fakeram_256x64 (event buffer)
    * - ``tla_lane``
      - ``u_lane0`` to ``u_lane3``
@@ -44,10 +44,9 @@ slave, and sees the lanes as blocks.
 
 The customer's estimate was 36,000 unique and 96,000 placed cells, and there
 are 34 macros.
-The one sizing parameter is ``SKID_DEPTH`` at the top (1 to 4, planned 2,
-set to 4 after the first synthesis).
-It is set after the first synthesis to bring the whole design nearest its
-estimate of 36,000 unique and 96,000 placed cells.
+The one sizing parameter is ``SKID_DEPTH`` at the top (1 to 4).
+After the first synthesis it was set to 4, the depth at which the whole design
+comes nearest that estimate.
 
 Data flow
 ---------
@@ -155,7 +154,8 @@ Setup and hold are signed off at SS and FF, and power and static IR drop at TT
 (0.7 V, 25 C).
 The clock enters at the middle of the west edge.
 The top tree is balanced against the insertion delay that the timing views of
-the lane report, and the macro clock pins hang on the register tree.
+the lane report, and each macro clock pin hangs on the register tree behind
+a clock gate of its own.
 Each crossing between ``pclk`` and ``clk`` goes through ``tla_sync2`` with its
 data held stable while it crosses, and is constrained by a bounded maximum
 delay rather than a clock group.
@@ -243,6 +243,21 @@ The flow table has 128 sets of two ways with 128-bit entries, and each way
 spans two macros.
 The bit layouts are given under "Table entries" in the interface document.
 
+Each macro port has its own clock gate inside the wrapper (``tla_ctx_ram``),
+because the macro views charge their clock energy on every edge of a clock
+pin, enabled or not.
+A read port is clocked only in the cycles in which it reads, and a write
+port only in the cycles in which it writes, the 128 initialization writes
+included.
+The bearer macros of the addressed pair are read for every request.
+The flow macros are read only for a descriptor with ``tcp_valid`` set and for
+a flow readout, and their outputs otherwise hold the data of the last request
+that read them.
+That stale data reaches the flow lookup of the other requests, but it cannot
+act, because a request without ``tcp_valid`` is forced to miss the flow
+table, writes no flow entry and is never forwarded to the flow update of the
+request behind it, and a bearer readout returns only the bearer entry.
+
 A write computed in UP reaches its macro at the end of CL, while the macros
 read synchronously at the end of RM.
 The four requests behind a write therefore read stale data.
@@ -278,6 +293,19 @@ For example, the sequence difference ``d`` is formed both against the
 forwarded ``next_seq`` and against ``gtp_seq + 1`` of the predecessor, which is
 where the predecessor leaves ``next_seq`` whenever it moves it.
 UP then only selects.
+The epoch and the bearer's counters work the same way.
+Their stepped values are formed from the forwarded entry beside the 16-bit
+compare, and the compare's result picks them, so the wider epoch makes the
+loop no deeper.
+A new bearer loads its epoch from an 8-bit allocation counter of the lane,
+which is reset by ``rst_n`` and steps at every bearer allocation in UP.
+Because it lives in UP, back-to-back allocations and the requests in the
+forwarding window see the values that processing in arrival order gives.
+The flow update compares the flow's epoch with the bearer's epoch from before
+the bearer update.
+A hole only counts behind an in-order bearer, which keeps its epoch, so the
+result is the same, and the 8-bit compare runs beside the sequence compare
+instead of behind it.
 Tag compares against the key of the predecessor and the TCP difference ``dS``
 are prepared the same way.
 
@@ -316,18 +344,39 @@ A TCP hole over contiguous GTP-U means that the segment was lost before
 encapsulation, on the radio side for uplink and in the core for downlink.
 A segment that the tap has already seen, sent again, means loss after the tap.
 A descriptor raises at most one event, taking the first class in the table
-that applies, and the first descriptor of a new bearer or flow raises none.
+that applies.
+A descriptor that allocates an entry raises no event from that table, but the
+other table can still raise one.
+The first descriptor of a new flow can report a transport gap of its bearer,
+and the first descriptor of a new bearer can report an after-tap retransmit
+of a flow that outlived the bearer's old entry.
 Sizes saturate at 65,535.
 
 A bearer carries many flows, and the GTP-U sequence must be contiguous over the
 whole span of a TCP hole, not only since the last packet of the bearer.
-The bearer therefore keeps a transport-loss epoch, a two-bit count of its
-gaps, and each flow stores the epoch seen with its last forward segment.
+The bearer therefore keeps an 8-bit transport-loss epoch, which steps by one
+at each of its gaps, and each flow stores the epoch seen with its last
+forward segment.
 For example, a bearer carries flows F1 and F2, GTP-U packet 101 of F1 is lost,
 and 102 of F2 reports the transport gap.
 When 103 of F1 arrives 1,000 bytes ahead of the sequence that F1 expects, the
 epochs differ, and the flow only moves on instead of raising a radio hole for
 the same loss.
+
+A new bearer does not start at epoch 0.
+It takes the value of an allocation counter of the lane, so a bearer that is
+evicted and allocated again does not come back with the epoch that its idle
+flows still hold.
+A gap steps the bearer's own epoch and never loads the counter, because a
+bearer that drew its flow's epoch again at a gap would report the same loss
+a second time as a hole.
+Only the equality of the two epochs matters, never their values, since the
+counter's value at an allocation depends on the order in which the crossbar
+grants the links.
+A false match is still possible after 256 gaps of one bearer while one of its
+flows is idle, or in about one of 256 reallocations of a bearer under a flow
+that outlived it.
+
 When ``gtp_s`` is set and ``gtp_seq`` is behind, the TCP rules are skipped,
 because the reordered packet would otherwise look like an after-tap
 retransmit.
@@ -367,6 +416,11 @@ Clock gates are ICG cells behind ``tla_clock_gate``, with the test enable on
 ``scan_en``.
 They gate the skid entries, the pipeline data registers by stage valid, the
 record FIFO, the output staging and the APB register banks.
+Every clock pin of the context and event macros is gated by the enable of
+its own port (read, write, or the single enable of an event macro).
+These enables come from registers through a few gates, so they settle early
+in the cycle.
+In shift mode the gates are open and the macros see every edge.
 A gated bank whose flops have a reset is also enabled during reset, or the
 reset would not reach it.
 
@@ -377,15 +431,17 @@ third brings ``presetn`` onto ``clk``, where it clears the pending APB access.
 Floorplan
 ---------
 
-The die is a 1.5:1 rectangle of about 206 x 309 um with its long edges west
-and east.
+The die is a 1.5:1 rectangle with its long edges west and east, 198.7 x
+298.1 um as built in run T4.
 Descriptors enter on the west edge, events leave on the east edge, and the APB
 and scan pins sit on the south edge.
-The four lanes stand in one column in R0, ``u_lane0`` in the south, each about
-138 x 71.3 um, with 5 um channels between them.
-A west dispatch region 40 um wide and an east event region 24 um wide flank
-the column, a 5 um south channel runs under ``u_lane0``, and a 2 um margin
-surrounds the core.
+The four lanes stand in one column in R0, ``u_lane0`` in the south, with
+channels of at least 5 um between them (6.48 um as built).
+A west dispatch region and an east event region flank the column, nominally
+40 and 24 um wide, and the west region takes whatever width the die has
+beyond that.
+``u_lane0`` stands 8.64 um above the south edge of the die, which leaves a
+south channel under it, and a 1.08 um margin surrounds the core.
 These sizes are derived under "Sizes and margins".
 In the sketch, a skid in the east region is the merge skid of the lane beside
 it.
@@ -393,18 +449,17 @@ it.
 ::
 
                   west        lane column               east
-                 40 um          138 um                  24 um
-        309 +-----------+---------------------------+----------+
+          H +-----------+---------------------------+----------+
             | ingress 3 |                           | skid 3   |
    desc3 -> | xbar 3    |          u_lane3          |          |
             |           +---------------------------+          |
-            | ingress 2 |                           | skid 2   |
-   desc2 -> | xbar 2    |          u_lane2          | evt ram1 |
-            |           |                           |          |
+            | ingress 2 |                           | evt ram1 |
+   desc2 -> | xbar 2    |          u_lane2          |          |
+            |           |                           | skid 2   |
      clk -> |           +---------------------------+ merge,   | -> evt
-            | ingress 1 |                           | staging, |
-   desc1 -> | xbar 1    |          u_lane1          | skid 1   |
-            |           |                           | evt ram0 |
+            | ingress 1 |                           | staging  |
+   desc1 -> | xbar 1    |          u_lane1          | evt ram0 |
+            |           |                           | skid 1   |
             |           +---------------------------+          |
             | ingress 0 |                           |          |
    desc0 -> | xbar 0    |          u_lane0          | skid 0   |
@@ -412,31 +467,53 @@ it.
           0 +-----------+---------------------------+----------+
                 APB and scan pins
 
+The table gives each area in terms of the die (``W`` x ``H``), the lane
+(``Lw`` x ``Lh``), the lane pitch ``P`` and the west edge ``x0`` of the lane
+column, which are worked out under "Die", and in the values of run T4.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 16 20 26 16 22
 
    * - area
-     - x (um)
-     - y (um)
+     - x
+     - y
+     - x in T4 (um)
+     - y in T4 (um)
    * - west region
-     - 2 to 42
-     - 2 to 307.1
+     - 1.08 to ``x0``
+     - 1.08 to ``H`` - 1.08
+     - 1.08 to 43.2
+     - 1.08 to 297.0
    * - ``u_lane<k>``
-     - 42 to 179.9
-     - 7 + 76.28k to 78.3 + 76.28k
+     - ``x0`` to ``x0 + Lw``
+     - 8.64 + ``kP`` to 8.64 + ``kP + Lh``
+     - 43.2 to 174.5
+     - 8.64 + 73.44k to 75.6 + 73.44k
    * - south channel
-     - 42 to 179.9
-     - 2 to 7
+     - ``x0`` to ``x0 + Lw``
+     - 1.08 to 8.64
+     - 43.2 to 174.5
+     - 1.08 to 8.64
    * - east region
-     - 179.9 to 203.9
-     - 2 to 307.1
+     - ``x0 + Lw`` to ``W`` - 1.08
+     - 1.08 to ``H`` - 1.08
+     - 174.5 to 197.64
+     - 1.08 to 297.0
    * - ``u_evt_ram0``
-     - 187.2 to 203.9
-     - 97.6 to 139.6
+     - ``W`` - 1.08 - 16.72 to ``W`` - 1.08
+     - top of ``u_lane1`` - 6.48 - 42 to top of ``u_lane1`` - 6.48
+     - 180.9 to 197.62
+     - 100.56 to 142.56
    * - ``u_evt_ram1``
-     - 187.2 to 203.9
-     - 169.6 to 211.6
+     - as ``u_evt_ram0``
+     - bottom of ``u_lane2`` + 6.48 to bottom of ``u_lane2`` + 48.48
+     - 180.9 to 197.62
+     - 162.0 to 204.0
+
+The flow puts the macro corners on the 0.108 um site grid in x and on the
+0.048 um M4 track grid in y, so both macros end 0.02 um short of the core
+edge.
 
 Ingress ``i`` sits at the height of ``u_lane<i>``, and each crossbar sits
 beside the request pins of its lane in the lower half of the lane height.
@@ -455,19 +532,34 @@ the region needs that.
 In the east region the two event macros (16.72 x 42 um) stand one above the
 other around mid-height, in R0 with their pins facing west, flush with the
 east edge of the core and with a 3 um pin channel to their west.
+``u_evt_ram0`` ends 6.48 um below the channel between ``u_lane1`` and
+``u_lane2``, and ``u_evt_ram1`` starts 6.48 um above it.
 The tap inserter can leave rows shorter than 14 um beside a macro without
-taps, and the 4.3 um strip between the lane column and the pin channel
-therefore carries wires only.
-The 30 um gap between the macros holds the 4:1 merge, the event buffer control,
-the output staging and the output skid, with the evt pins on the east edge in
-front of it.
-The merge skid of each lane sits beside the record pins of that lane.
-Those pins lie between 60 and 70 um above the south edge of the lane, where
-the pins of ``u_lane1`` face the gap and those of the other lanes clear the
-macros.
+taps, and the strip between the lane column and the pin channel (180.9 - 3 -
+174.5 = 3.4 um in T4) therefore carries wires only.
+The gap between the macros, the channel and 6.48 um on each side of it
+(19.44 um in T4), holds the 4:1 merge, the event buffer control, the output
+staging and the output skid, with the evt pins on the east edge in front of
+it.
 
-Over the lanes the top has only vertical M7, so no top net can cross a lane
-from west to east.
+The merge skid of each lane belongs beside the record pins of that lane.
+The lane places those pins below its macro row, from 1.08 + 1 = 2.08 um above
+its south edge up to the bottom of the row less its 0.54 um halo and 1 um.
+For the lane's core height of 64.8 um the row's bottom, 1.08 + 64.8 - 33.6 =
+32.28 um rounded down to an M4 track, is at 32.256 um, so the band ends at
+32.256 - 0.54 - 1 = 30.72 um.
+In T4 the bands of ``u_lane0`` (10.72 to 39.36 um) and ``u_lane3`` (231.04
+to 259.68 um) clear the macros.
+The band of ``u_lane1`` (84.16 to 112.80 um) reaches 12.2 um up beside
+``u_evt_ram0``, and that of ``u_lane2`` (157.60 to 186.24 um) starts in the gap
+and runs 24.2 um up beside ``u_evt_ram1``.
+The east region has rows beside those two bands only below ``u_evt_ram0``
+and in the gap, so that is where the skids of ``u_lane1`` and ``u_lane2``
+can sit.
+
+Over the lanes the top's M7 is reserved for the power straps that feed the
+lanes, and the lanes block M1 to M6, so no top net can cross a lane from west
+to east.
 Nets between the two regions use the south channel and are registered at both
 ends.
 The channels between the lanes carry the top power rails and, between
@@ -476,26 +568,28 @@ region.
 
 ::
 
-            north edge of the lane, 138 um
-      +--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+---------------+
-      |  |B0|  |B1|  |B2|  |B3|  |F0|  |F1|  |F2|  |F3|  | EM and        |
-      |  |  |  |  |  |  |  |  |  |  |  |  |  |  |  |  |  | record FIFO   | -> rec
-      +--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+--+               |
-      |                                                                  |
-   -> |  RQ    RM    RD    MT    UP    CL                                |
-      +------------------------------------------------------------------+
-      req, req_credit, rdo, cfg and scan pins on the lower west edge
+                           north edge of the lane
+      +--+--+--+--+--+--+--+--+----------------+--+--+--+--+--+--+--+--+
+      |  |B0|  |B1|  |B2|  |B3|                |  |F0|  |F1|  |F2|  |F3|
+      |  |  |  |  |  |  |  |  |                |  |  |  |  |  |  |  |  |
+      +--+--+--+--+--+--+--+--+                +--+--+--+--+--+--+--+--+
+      |                                                                |
+   -> |  RQ    RM    RD    MT    UP    CL         EM and record FIFO   | -> rec
+      +----------------------------------------------------------------+
+      req, req_credit, rdo, cfg and scan pins on the west edge, below the
+      macro row, and rec pins on the east edge in the same band
 
 In the lane the eight macros (``u_bearer_ram0`` to ``u_bearer_ram3`` and
 ``u_flow_ram0`` to ``u_flow_ram3``) stand in one row along the north edge, the
-bearer group from the west edge and the flow group next to it.
-All are R0 with their pins facing west onto a 3 um pin channel, and the row
-keeps a 2 um keep-out below it and at its east end.
+bearer group from the west edge of the core and the flow group ending at its
+east edge.
+All are R0 with their pins facing west onto a 3 um pin channel, and the rows
+stop 0.54 um below the macros.
 The stages RQ to CL run west to east in the band beneath the row, with the
-update logic under the join of the two groups, where the bypass wires to both
-groups are shortest.
-EM and the record FIFO fill the rows east of the macro row, beside the record
-pins.
+update logic under the space between the two groups, where the bypass wires
+to both groups are shortest.
+EM and the record FIFO fill the rows at the east end of the band, beside the
+record pins.
 The macro pins are on M4, and the buses turn south on M5, which may pass over
 the macros because their obstructions stop at M4.
 
@@ -520,14 +614,13 @@ the macros because their obstructions stop at M4.
    * - lane
      - west
      - ``req_*``, ``req_credit``, ``rdo_*``, ``cfg_class_en``, ``clk``,
-       ``rst_n`` and the scan ports, in the lower half
+       ``rst_n`` and the scan ports, 2.08 to 30.72 um above the south edge
    * - lane
      - east
-     - ``rec_valid``, ``rec_ready`` and ``rec_data``, 60 to 70 um above the
-       south edge
+     - ``rec_valid``, ``rec_ready`` and ``rec_data``, 2.08 to 30.72 um above
+       the south edge
 
-Pins on the west and east edges use M4 and M6, and pins on the south edge use
-M5 and M7.
+Pins on the west and east edges use M4, and pins on the south edge use M5.
 The lane routes on M1 to M6, and the top routes its signals up to M7.
 M8 and M9 carry power only.
 
@@ -680,9 +773,8 @@ outside CI.
 Sizes and margins
 -----------------
 
-The figures in this section are plan estimates, and none has been measured on
-the design yet.
-The only tool run behind them is the trial synthesis for the cell area.
+The figures in this section began as plan estimates from a trial synthesis.
+Where a run has since measured a figure, the run is named beside it.
 Figures that rest on the macro views are marked as estimates, because the
 fakeram and fakeregfile views are typical-only abstracts.
 
@@ -715,8 +807,9 @@ This stays an estimate until the first synthesis of the lane.
    * - core at 56% (cells, taps and macros over the core)
      - 9,831 um2
 
-The die arithmetic below sets the shape at 264 rows of 0.27 um and 2,554 sites
-of 0.054 um, which is 137.9 x 71.3 um.
+The first die arithmetic of the plan (2 um margins, a 5 um south channel and
+no grid rounding) set the shape at 264 rows of 0.27 um and 2,554 sites of
+0.054 um, which is 137.9 x 71.3 um.
 With a 3 um pin channel beside each macro and a 2 um keep-out, the macro row
 is 8 x (3 + 8.36) + 2 = 92.9 um wide and 33.6 + 2 = 35.6 um tall.
 Its 3,307 um2 take no cells, and the remaining 6,524 um2 of rows hold the
@@ -724,11 +817,11 @@ cells and taps at 50%.
 The gap between that 50% and the nominal 56% is the room that the larger
 minimum drive, timing repair and hold buffers will take.
 The outline is fixed after the first synthesis, when the flow computes it
-from the netlist by the same arithmetic.
+from the netlist by the arithmetic under "Die".
 
 The first synthesis (run S1 in ``runs/``) gave the lane 14,926 cells instead
 of 20,000, so the flow's outline is 131.3 x 67.0 um at 56.04% and the die is
-198.7 x 298.1 um (run P4).
+198.7 x 298.1 um (runs P4 to T4).
 The top's own logic came to 15,895 cells at ``SKID_DEPTH`` 1, 17,728 at 2,
 18,653 at 3 and 21,239 at 4.
 The size rule applies to the whole design, not to the top alone.
@@ -736,22 +829,73 @@ At depth 4 the design has 36,165 unique and 80,943 placed cells against the
 estimate of 36,000 and 96,000, the nearest of the four depths (depth 1 gives
 30,821 and 75,599), so ``SKID_DEPTH`` is 4.
 The lane estimate is corrected to about 15,000 cells.
+The lane RTL has changed since (section Changes at closure) and synthesizes
+to about 15,200 cells with 42 clock gates, and its floorplan stage gives it a
+die of 131.760 x 67.230 um with a core of 129.600 x 65.070 um (8,858 um2,
+inside the goal of 8,880 um2).
 
 Die
 ~~~
 
-With a lane of ``Lw`` x ``Lh`` um, the die is
+Two floorplan stages share the arithmetic.
+The lane's stage shapes the lane core (``cw`` x ``ch``) from the netlist's
+area at 56%, so that the nominal regions and channels around four lanes make
+a 1.5:1 die.
 
 .. code-block:: text
 
-   W = 2 + 40 + Lw + 24 + 2          margin, west region, lane, east region, margin
-   H = 2 + 5 + 4 Lh + 3 x 5 + 2      margin, south channel, lanes, channels, margin
-   H = 1.5 W                         long edges west and east
-   Lw x Lh = 9,831 um2
+   W = 40 + Lw + 24                    west region, lane, east region
+   H = 8.64 + 4 Lh + 3 x 5 + 2.16      south channel, lanes, channels, north strip
+   H = 1.5 W                           long edges west and east
+   Lw = cw + 2 x 1.08, Lh = ch + 2 x 1.08, cw x ch = core area
 
-which gives ``Lw`` = 137.9 um, ``Lh`` = 71.3 um, ``W`` = 205.9 um and
-``H`` = 309.1 um (0.064 mm2), a ratio of 1.50.
-The shape of the lane is free, and the die ratio sets it (1.93:1).
+The top's core margin of 1.08 um lies inside the 40, 24, 8.64 and 2.16 um.
+The stage then rounds the core width to 0.432 um and the core height to rows
+of 0.27 um.
+
+The top's stage reads the lane as built and sets the die from its height.
+
+.. code-block:: text
+
+   P  = Lh + 5, rounded up to 2.16 um               lane pitch
+   H  = 8.64 + 3 P + Lh + 2.16, rounded up to 0.27 um
+   W  = H / 1.5, rounded to 0.054 um
+   x0 = W - 24 - Lw, rounded down to 0.432 um       west edge of the lanes
+
+The 2.16 um grid (eight rows, 45 M4 tracks) lines the rows and pins of the
+lanes up with the top's, so a channel is 5 um or a little more.
+The west region gets ``x0`` and the east region the rest, ``W - x0 - Lw``.
+The stage stops if a channel is wider than 10 um or the west region is
+narrower than 36 um or wider than 48 um.
+
+The lane of runs L6 and T4 is 131.3 um wide (x 43.2 to 174.5 in T4) and
+66.96 um tall (the 73.44 um pitch less the 6.48 um channel).
+
+.. code-block:: text
+
+   P  = 66.96 + 5 = 71.96, rounded up to 73.44 um    channels of 6.48 um
+   H  = 8.64 + 3 x 73.44 + 66.96 + 2.16 = 298.08 um
+   W  = 298.08 / 1.5 = 198.72 um
+   x0 = 198.72 - 24 - 131.3 = 43.4, rounded down to 43.2 um
+   east region = 198.72 - 43.2 - 131.3 = 24.2 um
+
+That is the die of runs P4 to T4, 0.059 mm2 at a ratio of 1.500.
+The rounded pitch adds 3 x 1.48 = 4.44 um of height over the nominal 5 um
+channels, and the width that comes with it goes mostly to the west region.
+The rebuilt lane of 131.760 x 67.230 um keeps the pitch and gives a slightly
+taller die.
+
+.. code-block:: text
+
+   P  = 67.23 + 5 = 72.23, rounded up to 73.44 um    channels of 6.21 um
+   H  = 8.64 + 3 x 73.44 + 67.23 + 2.16 = 298.35 um
+   W  = 298.35 / 1.5 = 198.9, rounded to 198.882 um
+   x0 = 198.882 - 24 - 131.76 = 43.12, rounded down to 42.768 um
+   east region = 198.882 - 42.768 - 131.76 = 24.35 um
+
+That die is 59,337 um2, inside the goal of 59,830 um2.
+The shape of the lane is free, and the die ratio sets it (1.96:1 for the
+lane of T4, 1.96:1 for the rebuilt one).
 A larger lane after synthesis grows the die in both directions at the same
 ratio.
 
@@ -816,13 +960,14 @@ on their way to the APB slave and the south pins.
 That is 71% of the raw tracks at 40 um and 95% after derating, or 85% at
 45 um.
 Merged readout buses would save 130 wires and bring the cut to 83% at 40 um.
-The floorplan takes 43.2 um, a whole number of placement sites above the
-plan's 40 um, and the first global route decides whether the buses are merged
-or the region grows.
-The first global route of the top confirms it from its congestion map.
-The slow nets (scan, ``CLASS_EN`` and the counts) can move onto M7 over the
-lanes where they can turn in a channel, and if the route still overflows the
-region grows to 45 um.
+The floorplan gives the region the width that the die leaves west of the
+lanes, 43.2 um in run T4, and the first global route of the top (run T1) had
+no overflow there with the readout buses kept separate.
+No net of the region can move over the lanes, because M7 there is reserved
+for the power straps that feed the lanes.
+If a later route overflows in the region, the readout buses are merged or
+the region grows toward 45 um, which makes the die wider and, at 1.5:1,
+taller.
 
 South channel
 ~~~~~~~~~~~~~
@@ -839,8 +984,10 @@ for about 170 um of wire.
 The channel routes on the horizontal layers M4 (pitch 0.048 um) and M6 (pitch
 0.064 um), which give 27.3 tracks per um after derating, and 40 nets need
 1.5 um.
-We make it 5 um like the channels between the lanes, well under the 10 um
-limit, which also leaves rows for a repeater if the route asks for one.
+The lanes stand 8.64 um above the south edge of the die, four steps of the
+2.16 um lane grid, which leaves 7.56 um of rows inside the 1.08 um margin.
+That is well under the 10 um limit and leaves rows for a repeater if the
+route asks for one.
 
 Credits
 ~~~~~~~
@@ -886,15 +1033,25 @@ One skid entry catches it, and no descriptor is lost at any depth.
 While the head is not stalled, the crossbar takes the port register directly
 and the skid is not on the path at all.
 A link therefore runs at one descriptor per clock at any depth from 1 to 4,
-as long as its TEIDs spread over the lanes.
+as long as its TEIDs are spread over the lanes.
+Spread means the pattern that the workload drives, in which the four links
+address four different lanes in every cycle.
+With a random lane for each descriptor, the four links address four
+different lanes in only 4! / 4^4 = 9.4% of cycles.
+In the others at least two links want the same lane, and the loser's head
+then blocks the descriptors behind it even when their lanes are free.
+That head-of-line blocking keeps the rate well below one descriptor per clock
+at any skid depth.
 Deeper skids only absorb short contention, for example two links sending to
 one lane in the same cycles, where the losing link keeps its ready high for
 about ``SKID_DEPTH`` more cycles.
 Over a longer burst a lane still takes one request per clock whatever the
 depth.
 
-We plan a depth of 2, which covers the registered ready and one cycle of
-contention.
+``SKID_DEPTH`` is 4.
+The workload reaches full rate at every depth from 1 to 4, so the depth was
+chosen for size, and at 4 the whole design comes nearest the customer's
+estimate of 36,000 unique and 96,000 placed cells (see "Lane outline").
 Each entry costs 4 x 193 = 772 flops at the top, about 290 um2 in SDFHx2
 alone, which makes the depth the main size lever of the top.
 
@@ -1116,38 +1273,52 @@ Hold buffers and SLVT
      - lane
      - top
    * - cells, flops among them
-     - 20,000, about 4,000
-     - 16,000, about 4,700
-   * - cell area (estimate)
-     - 3,200 um2
-     - 2,900 um2
+     - about 15,000, 3,828
+     - 21,239, about 6,640
+   * - cell area with scan flops
+     - 2,448 um2
+     - about 3,830 um2 (estimate)
    * - hold buffer budget, 8% of cell area
-     - 256 um2
-     - 232 um2
+     - 196 um2
+     - 306 um2
    * - the same in buffers of about 0.065 um2
-     - 3,900
-     - 3,600
+     - 3,000
+     - 4,700
    * - expected at macro inputs
      - 1,200
      - 740
    * - expected on scan shift paths
-     - 1,100
-     - 1,300
+     - 1,060
+     - 1,830
    * - expected share of cell area
-     - 4.7%
-     - 4.6%
+     - 6.0%
+     - 4.4%
    * - SLVT budget, 25% of cells
-     - 5,000
-     - 4,000
+     - 3,750
+     - 5,309
 
-The top has more flops for its size, because its ingress registers alone
-hold 2,300, and its cells average about 0.18 um2.
+The lane's cells and flops are those of run S1, and its cell area is that of
+run P1, the S1 netlist with its flops swapped for scan flops.
+The top's cells are the S1 count at ``SKID_DEPTH`` 4.
+Its flops are the 5,100 of S1 at depth 2 plus two more entries of 772, about
+6,640, and its ingress registers alone hold 4 links x 5 entries x 193 bits =
+3,860 of them.
+No synthesis area was recorded for the top at depth 4, so we estimate it from
+the lane.
+In P1 the lane's 3,828 flops take 3,828 x 0.379 = 1,451 um2 as SDFHx2, and its
+other 11,098 cells the remaining 997 um2, or 0.090 um2 each.
+The top at depth 4 then takes 6,640 x 0.379 + 14,600 x 0.090 = 3,830 um2,
+about 0.18 um2 a cell, because the top has more flops for its size.
 The macro pins need about 50 ps of hold at each corner, which the sign-off
 tool's notes for ASAP7 put at about five buffers an input.
 The lane has about 240 macro input nets once each table shares one write data
 bus and each group one address, which gives 1,200 buffers.
 Those notes also report 800 hold buffers for 2,900 flops on scan shift
-paths, which we scale to our flop counts.
+paths, which we scale to our flop counts (3,828 x 800 / 2,900 = 1,060 in the
+lane, 6,640 x 800 / 2,900 = 1,830 at the top).
+Both levels stay under the 8% limit, the lane with less room than the top.
+The measured shares so far are 2.9% in the lane (run L6) and 2.5% at the top
+(run T4, whose top had 15,731 cells at synthesis).
 Hold inside the lane reads a few picoseconds worse in flat timing than alone,
 so the lane repairs hold with about 6 ps of margin.
 The expected use of both levels rests on the typical-only macro views and is
