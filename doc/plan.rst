@@ -639,7 +639,8 @@ M8 and M9 carry power only.
      - vertical straps, also over the macros to reach their M4 supply pins
    * - lane
      - M6
-     - horizontal straps over the whole lane, which are its supply pins
+     - horizontal straps over the whole lane, which are its supply pins in
+       the pieces between its V5 vias
    * - top
      - M1, M2
      - followpins in the regions and channels
@@ -647,13 +648,52 @@ M8 and M9 carry power only.
      - M5
      - straps over the event macros to reach their M4 supply pins
    * - top
-     - M7
-     - vertical straps of 0.544 um over the whole die, which also land on the
-       M6 straps of the lanes
+     - M7 over the lanes
+     - power only, vertical straps of 0.544 um (the widest M7 of the kit)
+       0.096 um apart, VDD and VSS alternating on a 1.28 um pitch, with a
+       full V6 array (cut pitch 0.078 um) on every lane pin piece that a
+       strap crosses and a V7 array on every M8 strap
    * - top
-     - M8, M9
-     - straps of 1.6 um, fed from bumps on a 50 um pitch for each rail,
-       modelled as the straps under a 16 um pad
+     - M7 elsewhere
+     - vertical straps of 0.544 um on a 10.8 um pitch, between the top's
+       signal wires
+   * - top
+     - M8
+     - power only, straps of 2 um (the widest the deck allows) 1 um apart on
+       a 6 um pitch
+   * - top
+     - M9
+     - power only, straps of 1.6 um on an 8 um pitch, fed from bumps on a
+       50 um pitch for each rail, modelled as the straps that lie wholly
+       under a 16 um pad
+
+The gaps between the M7 straps over a lane are 0.096 um, narrower than a
+minimum M7 wire with the 0.072 um spacing that wide metal needs on either
+side, so no signal can use M7 over a lane and no routing blockage is needed.
+The top does not need those tracks.
+The routed layout of run T4 has no M7 wire over a lane, and a global route of
+the top at ``SKID_DEPTH`` 4 put only three nets partly over a lane, in the
+global-route cells along the lanes' west and east edges, reaching at most
+0.12 um into the lane.
+
+The lane's abstract gives its M6 straps to the top as VDD and VSS pins, not
+as whole straps but as the pieces of each strap between two neighbouring V5
+vias, which is where the lane's current rises from its own M5 straps into M6.
+A strap has 23 pieces over standard cells and 33 where it crosses the
+context macros, whose M5 straps stand closer, so each rail has 336 pin shapes.
+Every piece lies on a routed strap, so the abstract and the lane's layout
+agree, and the 0.12 um over each V5 via and the strap ends beyond the
+outermost vias stay under the M6 obstruction.
+The lane's own layout and sign-off do not change, since only the abstract's
+pin geometry is written this way.
+We draw the pins like this because the top's static analysis ties a block's
+whole current to the middle of each of its pin shapes.
+With whole straps as pins, each lane's 84 mA entered the top grid at the
+middles of its straps, on the lane's centre line, and then ran sideways along
+0.288 um of M6 to the nearest M7 strap, which was nearly half of the top's
+drop in run T4.
+With pieces the current enters over the whole lane, close to where the lane
+draws it.
 
 Restricted cells and budgets
 ----------------------------
@@ -1234,6 +1274,26 @@ estimate.
 The context macros draw 5.3 W/mm2 over their area, nearly three times the
 lane average, and that is where the margin of the lane is spent.
 These figures rest on the macro power model and are estimates.
+
+The first sign-off of the top (run T4) read 5.70% on VDD and 4.81% on VSS.
+``make ir-breakdown`` follows the drop of a sign-off run from a bump to the
+worst point along the path of the current and adds it up by layer and via,
+taking the solver's network and currents from the run's files and each
+edge's ohms from the layout (run I1 in ``runs/`` gives the tables).
+In run T4 about 46% of the VDD drop and 39% of the VSS drop lay in the M6
+lane pin between its middle and the first M7 strap, and most of the rest in
+M8 and M7.
+Gating the macro clocks brings a lane from 58.6 mW to about 42 mW, which
+alone leaves the top near 4%.
+With the lane pins drawn as pieces, the dense M7 over the lanes and 2 um M8
+straps, the same analysis on the placement of run T4 reads 0.78% on VDD and
+1.70% on VSS at 42 mW a lane (run I1).
+The worst points are then the top's own cells, the first clock buffers in the
+west region on VDD and an event data flop at the east edge, 46 um from the
+nearest VSS bump column, on VSS, with most of their drop in M1 and M2.
+These are estimates, and the analysis reads a lane as one node tied to all
+its pin pieces, so it lets the lane's current spread wherever the top grid is
+strongest, which is optimistic for the lanes.
 
 Event storage
 ~~~~~~~~~~~~~

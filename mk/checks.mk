@@ -156,3 +156,24 @@ check-budgets-selftest:
 	cat $(CHECKS_SELFTEST_DIR)/budgets.log
 	grep -q "^FAIL budgets of tla_lane: hold buffers, SLVT share, restricted list$$" $(CHECKS_SELFTEST_DIR)/budgets.log
 	grep -q "off-list: tla_lane/inv_1 (INVxp33_ASAP7_75t_R)" $(CHECKS_SELFTEST_DIR)/budgets.log
+
+# Static drop of the top's sign-off run, by layer and via
+
+IR_RUN ?= $(BUILD)/signoff/tla_top/ir
+ir_breakdown = openroad -python -no_init -threads 1 -exit scripts/ir_breakdown.py
+
+.PHONY: ir-breakdown ir-breakdown-selftest
+
+ir-breakdown:
+	$(ir_breakdown) $(IR_RUN)
+
+# A current file cut off halfway must fail.
+ir-breakdown-selftest:
+	mkdir -p $(CHECKS_SELFTEST_DIR)/ir
+	cp $(IR_RUN)/VDD.tcl $(IR_RUN)/VDD.voltage.csv $(CHECKS_SELFTEST_DIR)/ir/
+	head -c $$(( $$(wc -c < $(IR_RUN)/VDD.current.csv) / 2 )) $(IR_RUN)/VDD.current.csv \
+	  > $(CHECKS_SELFTEST_DIR)/ir/VDD.current.csv
+	if $(ir_breakdown) $(CHECKS_SELFTEST_DIR)/ir --net VDD > $(CHECKS_SELFTEST_DIR)/ir.log 2>&1; then \
+	  cat $(CHECKS_SELFTEST_DIR)/ir.log; echo "ir_breakdown passed a truncated current file"; exit 1; fi
+	tail -n 1 $(CHECKS_SELFTEST_DIR)/ir.log
+	grep -q "^ir_breakdown: VDD: .*VDD.current.csv ends in the middle of a line" $(CHECKS_SELFTEST_DIR)/ir.log
