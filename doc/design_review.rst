@@ -272,10 +272,12 @@ model test or flow run that covers the finding.
        its V5 vias, so a top M7 strap that lands over a V5 via position
        meets no pin piece and gets no V6 via, on every lane at once.
      - minor
-     - The top's M7 straps over the lanes are placed by query so that each
-       crosses pin pieces, and the grid check counts the V6 vias onto every
-       lane.
-     - ``make check-floorplan-top``; top IR run
+     - The top's M7 straps over the lanes stand on a 1.28 um pitch and are
+       0.544 um wide, so every strap crosses about 23 pin pieces of each
+       lane strap whatever its offset, and a 0.12 um gap over a V5 via is
+       always bridged by the pieces on both sides.
+     - top grid check (``check_power_grid`` in the grid stage) and the top's
+       IR run
    * - C8
      - A bearer allocated at counter value c and its flow F take c; two
        gaps bring both to c + 2; B2 evicts B and takes c + 1; B comes back
