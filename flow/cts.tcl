@@ -52,9 +52,13 @@ set clock_root BUFx16f_ASAP7_75t_L
 # Region roots are RVT, because the tree builder skips a net whose driver
 # or loads it takes for its own buffers.
 set region_root BUFx16f_ASAP7_75t_R
-foreach cell [concat $clock_buffers $clock_root $region_root] {
+# A memory's own clock gate is sized up to this. At SS the lane's memories
+# saw about 200 ps of clock slew from ICGx2, against their limit of 227 ps,
+# and 117 ps from ICGx4, near the 123 ps of the buffer it replaces.
+set macro_gate ICGx4_ASAP7_75t_R
+foreach cell [concat $clock_buffers $clock_root $region_root $macro_gate] {
   if {$cell in $kit_dont_use} {
-    error "clock buffer $cell is not on the restricted list"
+    error "clock cell $cell is not on the restricted list"
   }
 }
 
@@ -166,20 +170,47 @@ if {$step eq "tree"} {
 
   # Macro clock pins off the clock net
   # The tree builder would give the macros a tree of their own, apart from
-  # the registers that talk to them. Their clock pins come off here and go
-  # onto the register tree once it is built.
+  # the registers that talk to them. A macro clock pin on the clock net
+  # comes off here, and so does the clock pin of a gate that drives only
+  # one macro's clock pins. Both go onto the register tree once it is
+  # built, the gate in place of the macro's clock buffer.
   set clock_port [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]
   set clock_net [[$block findBTerm $clock_port] getNet]
   set macro_clock_pins {}
+  set macro_gates {}
   foreach iterm [$clock_net getITerms] {
-    if {[[$iterm getInst] isBlock]} {
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} {
       lappend macro_clock_pins [$iterm getName]
+      continue
     }
+    if {[$iterm getIoType] ne "INPUT" || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set macros {}
+    set others 0
+    foreach load [$gated_net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      if {[[$load getInst] isBlock]} {
+        dict lappend macros [[$load getInst] getName] [$load getName]
+      } else {
+        incr others
+      }
+    }
+    if {![dict size $macros]} continue
+    if {$others || [dict size $macros] > 1} {
+      puts "clock tree: gate [$inst getName] clocks [join [dict keys $macros] {, }] and $others other sinks, left to the tree builder"
+      continue
+    }
+    dict set macro_gates [$inst getName] [lindex $macros 1]
   }
   foreach pin $macro_clock_pins {
     disconnect_pin [get_nets [$clock_net getName]] [get_pins $pin]
   }
-  puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off $clock_port"
+  dict for {gate pins} $macro_gates {
+    disconnect_pin [get_nets [$clock_net getName]] [get_pins $gate/CLK]
+  }
+  puts "clock tree: [llength $macro_clock_pins] macro clock pins and [dict size $macro_gates] macro clock gates taken off $clock_port"
 
   # Insertion delay of each hardened block, from its Liberty view
   set block_insertion {}
@@ -274,16 +305,23 @@ if {$step eq "tree"} {
   # their buffers stand at the foot of each channel, apart from each other.
   # Placed at the pins, three of them ended up in one corner, which was the
   # worst point of the lane's IR drop. The macros are parked on a leaf
-  # while the buffers go in.
+  # while the buffers go in. A macro behind its own clock gate gets no
+  # buffer, and the gate is moved to that place instead.
   set parking_net [get_nets [[lindex $leaf_nets 0] getName]]
   set macro_pins {}
+  set macro_inputs {}
   foreach pin $macro_clock_pins {
     connect_pin $parking_net [get_pins $pin]
     dict lappend macro_pins [[[$block findITerm $pin] getInst] getName] $pin
   }
+  dict for {gate pins} $macro_gates {
+    connect_pin $parking_net [get_pins $gate/CLK]
+    dict set macro_pins $gate $pins
+    dict set macro_inputs $gate $gate/CLK
+  }
   estimate_parasitics -placement
   set index 0
-  dict for {inst pins} $macro_pins {
+  dict for {key pins} $macro_pins {
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
@@ -293,30 +331,43 @@ if {$step eq "tree"} {
     }
     set pin_x [expr {$sum_x / [llength $pins]}]
     set pin_y [expr {$sum_y / [llength $pins]}]
-    set box [[$block findInst $inst] getBBox]
+    set box [[[$block findITerm [lindex $pins 0]] getInst] getBBox]
     set outward [ord::microns_to_dbu [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1.5 : 1.5}]]
-    set location [lmap value [row_beside [expr {$pin_x + $outward}] $pin_y] {ord::dbu_to_microns $value}]
+    lassign [row_beside [expr {$pin_x + $outward}] $pin_y] x y
+    if {[dict exists $macro_gates $key]} {
+      replace_cell [get_cells $key] $macro_gate
+      set gate [$block findInst $key]
+      set master [$gate getMaster]
+      $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $gate setPlacementStatus PLACED
+      continue
+    }
     insert_buffer -net [get_full_name $parking_net] -load_pins [get_pins $pins] \
-      -buffer_cell [lindex $clock_buffers end] -location $location \
+      -buffer_cell [lindex $clock_buffers end] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name macro_clock_$index -net_name macro_clock_net_$index
+    # With a single load pin insert_buffer keeps a name of its own, so the
+    # buffer is found from the pin.
+    set buffer [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    dict set macro_inputs $key [$buffer getName]/A
     incr index
   }
 
-  # Delay below each memory's clock buffer, through the buffer and its wire
+  # Delay below each memory's clock buffer or gate, through the cell and its wire
   estimate_parasitics -placement
   set below {}
+  set below_pins {}
   set block_inputs {}
-  dict for {inst pins} $macro_pins {
+  dict for {key pins} $macro_pins {
     set pin [lindex $pins 0]
     set master [[[[$block findITerm $pin] getInst] getMaster] getName]
     set insertion [expr {[dict exists $block_insertion $master] ? [dict get $block_insertion $master] : 0.0}]
-    set buffer [[[[$block findITerm $pin] getNet] getFirstOutput] getInst]
-    set input [$buffer getName]/A
+    set input [dict get $macro_inputs $key]
     set delay [expr {[get_property [get_pins $pin] arrival_max_rise] - [get_property [get_pins $input] arrival_max_rise]}]
     if {$insertion > 0} {
       lappend block_inputs $input
     } else {
       dict set below $input $delay
+      dict set below_pins $input $pin
     }
   }
   foreach input [concat $block_inputs [dict keys $below]] {
@@ -353,8 +404,8 @@ if {$step eq "tree"} {
       estimate_parasitics -placement
       set register_mean [mean_arrival [dict keys $register_pins]]
       set block_sum 0.0
-      dict for {inst pins} $macro_pins {
-        set master [[[$block findInst $inst] getMaster] getName]
+      dict for {key pins} $macro_pins {
+        set master [[[[$block findITerm [lindex $pins 0]] getInst] getMaster] getName]
         if {[dict exists $block_insertion $master]} {
           set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
           set block_sum [expr {$block_sum + $arrival + [dict get $block_insertion $master]}]
@@ -396,34 +447,52 @@ if {$step eq "tree"} {
     set register_mean [mean_arrival [dict keys $register_pins]]
   }
 
-  # Each memory's buffer goes on the net of the ungated tree where the
-  # arrival plus the delay below comes nearest to the mean arrival at the
-  # registers. About 0.5 ps a micron counts against a net whose driver is
-  # far away.
-  dict for {input delay} $below {
-    lassign [[$block findITerm $input] getAvgXY] found pin_x pin_y
-    set best ""
-    set best_cost 1e9
-    foreach net $tree_nets {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
-      lassign [$driver getAvgXY] found x y
-      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-      set cost [expr {abs($arrival + 0.5 * $distance + $delay - $register_mean)}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
+  # Each memory's buffer or gate goes on the net of the ungated tree where
+  # the arrival plus the delay below comes nearest to the mean arrival at
+  # the registers. About 0.5 ps a micron counts against a net whose driver
+  # is far away. The choice is made twice. After the first, each delay
+  # below is corrected by the gap between the estimated and the timed
+  # arrival at the macro, which takes in the slew and the wire of the
+  # chosen net. Without it the top's event memories came out 74 and 83 ps
+  # before the registers.
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set predicted {}
+    dict for {input delay} $below {
+      set iterm [$block findITerm $input]
+      if {[$iterm getNet] ne "NULL"} {
+        disconnect_pin [get_nets [[$iterm getNet] getName]] [get_pins $input]
       }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set best ""
+      set best_cost 1e9
+      foreach net $tree_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+        lassign [$driver getAvgXY] found x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set estimate [expr {$arrival + 0.5 * $distance + $delay}]
+        if {abs($estimate - $register_mean) < $best_cost} {
+          set best $net
+          set best_cost [expr {abs($estimate - $register_mean)}]
+          dict set predicted $input $estimate
+        }
+      }
+      connect_pin [get_nets [$best getName]] [get_pins $input]
     }
-    connect_pin [get_nets [$best getName]] [get_pins $input]
+    estimate_parasitics -placement
+    if {$pass} break
+    dict for {input delay} $below {
+      set timed [get_property [get_pins [dict get $below_pins $input]] arrival_max_rise]
+      dict set below $input [expr {$delay + $timed - [dict get $predicted $input]}]
+    }
   }
   estimate_parasitics -placement
-  dict for {inst pins} $macro_pins {
+  dict for {key pins} $macro_pins {
     set pin [lindex $pins 0]
     set master [[[[$block findITerm $pin] getInst] getMaster] getName]
     set insertion [expr {[dict exists $block_insertion $master] ? [dict get $block_insertion $master] : 0.0}]
-    puts [format "clock tree: %s clocked at %.1f ps, registers at %.1f ps" $inst \
+    puts [format "clock tree: %s clocked at %.1f ps, registers at %.1f ps" $pin \
       [expr {[get_property [get_pins $pin] arrival_max_rise] + $insertion}] $register_mean]
   }
   estimate_parasitics -placement
