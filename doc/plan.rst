@@ -810,6 +810,129 @@ placement, the early checks and the floorplan check on each landing.
 ``make signoff`` rebuilds both levels to GDS and runs the full sign-off
 outside CI.
 
+Implementation flow
+-------------------
+
+The flow is one OpenROAD script per stage, run by make, with a checkpoint after
+each stage. Three parts of it follow from the design rather than from stock
+settings.
+
+Memory clock gates in the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every memory clock pin is driven by its own ``tla_clock_gate``, and that
+gate takes the place of the clock buffer the flow used to put in front of
+each memory.
+Before the tree is built, the gate's clock pin is taken off the clock net,
+because the tree builder would otherwise put all clock gates on a tree of
+their own, apart from the registers.
+Once the register tree stands, the gate is moved to the nearest row straight
+out from the memory's clock pins and sized up to ICGx4.
+It is then hung on the net of the ungated tree where its arrival plus the
+delay through the gate comes nearest to the mean arrival at the registers.
+The choice is made twice, and the second time the delay below the gate is
+corrected by what the first choice gave, since it depends on the slew of the
+chosen net.
+The gate's output drives only the memory pin, and the tree builder leaves
+that net alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver of a lane memory's clock pin
+     - clock slew at SS
+   * - BUFx12f (before the gates)
+     - 123 ps
+   * - ICGx2, as instantiated
+     - about 200 ps
+   * - ICGx4, as sized by the tree step
+     - 117 ps
+
+The memories' Liberty limit is 227 ps.
+In run L8, the lane rebuilt with gated memories, the 16 memory clock pins are clocked
+between 28 ps before and 12 ps after the registers' mean arrival of 305.6 ps
+(placement estimate at SS).
+
+Timing in the ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO round must read the same slack as sign-off, or it repairs the wrong
+endpoints.
+Two differences in how the views were read made the second round at the top
+(run T4) report +10.49 ps of hold at FF on a database where sign-off found -1.19 ps:
+
+* The kit's clock gates carry a condition on their CLK to GCLK arc.
+  OpenSTA passes no edge through such an arc once SE or ENA is held at 1, so
+  in the shift mode (``scan_en`` at 1) every register behind a clock gate was
+  untimed in the round.
+  Sign-off reads the views without that condition.
+  The rounds now read copies of the views without it as well.
+* The SDC picks the port budgets' reference pins from the clock arrivals while
+  it is read.
+  Read before the parasitics, it picked other pins than sign-off does, which
+  moved hold at SS by 1 ps and setup at FF by 9 ps.
+  The rounds now read the SPEF before the SDC and again after it, as sign-off
+  does.
+
+The extraction itself was not a cause.
+The flow's SPEF and sign-off's differ only in their date line.
+On the database and SPEF that the second round wrote, its timer gave the
+figures below before the fixes and gives them after (hold in the shift mode,
+setup in the functional mode, where the flow reports it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round's timer before
+     - round's timer after
+     - sign-off
+   * - hold at FF
+     - +10.49 ps
+     - -1.19 ps
+     - -1.19 ps
+   * - hold at SS
+     - +45.05 ps
+     - +26.12 ps
+     - +26.12 ps
+   * - hold at TT
+     - not reported
+     - +10.32 ps
+     - +10.32 ps
+   * - setup at SS, func
+     - +34.16 ps
+     - +33.88 ps
+     - +33.79 ps
+   * - setup at FF, func
+     - +306.83 ps
+     - +297.93 ps
+     - +297.35 ps
+
+The setup residual of 0.1 to 0.5 ps comes from loading several corners in
+one session.
+With FF alone on the same database the timer gives +297.35 ps.
+
+Slew on nets with many loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair sizes a net by its own estimate of the wire, which is far too
+optimistic for a net with about a hundred loads in the top's mux columns.
+The crossbar's grant select ``u_xbar0.grant[1]`` drives 192 select pins of
+the request data mux.
+Placement split it behind two buffers, and the first ECO round put a
+BUFx16f in front of 99 of the loads, judged by a wire load model because the
+new net had no parasitics.
+After routing, that net read 338 ps at SS against the limit of 320 ps, while
+repair's own estimate of it was 97 ps, so the second round left it alone.
+Each ECO round now splits any net still over the limit by location, into
+groups of at most 32 loads.
+A buffer or inverter driver is copied for each further group and placed at
+the group's middle, so the logic depth stays the same.
+
+A fanout limit of 32 in the flow SDC was tried at placement and dropped.
+Repair then buffered 119 nets, partly with HB3xp67 delay cells, and setup at
+placement fell from +79 ps to -178 ps on the grant path.
+
 Sizes and margins
 -----------------
 

@@ -1,6 +1,7 @@
 # Slew and hold repair on the routed database with extracted parasitics
 set_thread_count $::env(THREADS)
 source $::env(KIT)
+source [file join [file dirname [info script]] eco_common.tcl]
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
@@ -11,13 +12,18 @@ read_db $build/5_2_route.odb
 suppress_message STA 1111
 define_corners SS FF
 foreach corner {SS FF} {
-  foreach lib [concat $kit_libs($corner) $::env(EXTRA_LIBS_$corner)] {
-    read_liberty -corner $corner $lib
-  }
+  eco_read_liberty $corner [concat $kit_libs($corner) $::env(EXTRA_LIBS_$corner)] $build/liberty
 }
 set block [ord::get_db_block]
 set level [$block getName]
 
+# Parasitics before and after the SDC, as at sign-off
+# The SDC picks the port budgets' reference pins from the clock arrivals
+# while it is read. Picked without parasitics, they left hold at SS 1 ps
+# and setup at FF 9 ps off sign-off's figures at the top.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/5_2_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -39,13 +45,7 @@ set hold_before [sta::worst_slack -min -scene FF]
 set setup_before [sta::worst_slack -max -scene SS]
 puts [format "eco: before, setup SS %.2f ps, hold FF %.2f ps" $setup_before $hold_before]
 
-# Cells and places before the repair
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-
-global_route -start_incremental
+set cells_before [eco_route_start $block]
 
 # Slew repair without delay cells
 # New nets have no extracted parasitics, so repair_design sizes their
@@ -56,49 +56,20 @@ global_route -start_incremental
 set delay_cells [get_lib_cells -quiet HB*_ASAP7_75t_*]
 set_dont_use $delay_cells
 repair_design
+set slew_splits [eco_split_slow_nets 32 slew_split BUFx8_ASAP7_75t_R]
 unset_dont_use $delay_cells
 set_dont_use [get_lib_cells -quiet $kit_dont_use]
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement {20 20}
+eco_detailed_placement $block $cells_before
 check_placement -verbose
 
-# Nets of new or moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# Nets that the router left with markers are routed again as well
-set handle [open $reports/route_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
-close $handle
-
-set markers 0
-if {[dict size $touched]} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-} else {
-  global_route -end_incremental
-}
-puts "eco: [dict size $touched] nets routed again, $markers markers"
-global_connect
+# Touched nets, and those the router left with markers, routed again
+# ECO_REROUTE=all routes every net again. The lane takes it, because its
+# incremental route stopped on a flop's SE pin that had lost every access
+# point (DRT-1231), on a net that the repair had not touched.
+set scope [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
+lassign [eco_route_finish $block $cells_before $reports/eco_drc.rpt [list $reports/route_drc.rpt] $scope] rerouted markers
+puts "eco: $rerouted nets routed again, $markers markers"
 
 write_db $build/5_3_eco.odb
 
@@ -142,7 +113,8 @@ unset_case_analysis $scan_controls
 puts $summary [string trim $area_report]
 puts $summary "cells $cells"
 puts $summary [format "hold buffers %d, %.1f%% of cell area" $hold_buffers [expr {100.0 * $hold_area / $cell_area}]]
-puts $summary "nets routed again [dict size $touched]"
+puts $summary "nets split for slew $slew_splits"
+puts $summary "nets routed again $rerouted"
 puts $summary "drc markers $markers"
 close $summary
 puts [exec cat $reports/eco_summary.txt]

@@ -20,6 +20,7 @@
 # finish stage.
 set_thread_count $::env(THREADS)
 source $::env(KIT)
+source [file join [file dirname [info script]] eco_common.tcl]
 set build $::env(BUILD_DIR)
 set reports $build/reports
 
@@ -31,9 +32,7 @@ suppress_message STA 1111
 # TT is loaded for the clock pins' slew, whose limit is typical
 define_corners SS FF TT
 foreach corner {SS FF TT} {
-  foreach lib [concat $kit_libs($corner) $::env(EXTRA_LIBS_$corner)] {
-    read_liberty -corner $corner $lib
-  }
+  eco_read_liberty $corner [concat $kit_libs($corner) $::env(EXTRA_LIBS_$corner)] $build/liberty
 }
 set block [ord::get_db_block]
 set level [$block getName]
@@ -43,6 +42,14 @@ if {$level ne "tla_top"} {
 
 # Recovery and removal count as setup and hold, as at sign-off
 set ::sta_recovery_removal_checks_enabled 1
+
+# Parasitics before and after the SDC, as at sign-off
+# The SDC picks the port budgets' reference pins from the clock arrivals
+# while it is read. Picked without parasitics, they left hold at SS 1 ps
+# and setup at FF 9 ps off sign-off's figures at the top.
+foreach corner {SS FF TT} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -128,13 +135,7 @@ set before_clock [dict size [clock_slew_nets 60.0]]
 puts [format "eco_top: before, shift min slack SS %.2f FF %.2f ps, removal at the synchronizers %.2f ps, %d endpoints below 0, %d slew violators, %d clock nets over 60 ps at TT" \
   $before_hold_ss $before_hold_ff $before_removal $before_short $before_slew $before_clock]
 
-# Cells, masters and places before the repair
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
+set cells_before [eco_route_start $block]
 
 # Clock leaf drivers
 # A leaf over the target gets its driver one size up. One that is still
@@ -198,6 +199,7 @@ dict for {clock_net slews} [clock_slew_nets $clock_slew_target] {
 set delay_cells [get_lib_cells -quiet HB*_ASAP7_75t_*]
 set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin
+set slew_splits [eco_split_slow_nets 32 slew_split_shift BUFx8_ASAP7_75t_R]
 unset_dont_use $delay_cells
 set_dont_use [get_lib_cells -quiet $kit_dont_use]
 
@@ -227,36 +229,11 @@ for {set round 0} {$round < 3} {incr round} {
     incr patched
   }
 }
-detailed_placement -max_displacement {20 20}
+eco_detailed_placement $block $cells_before
 check_placement -verbose
 
-# Nets of new or moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set markers 0
-if {[dict size $touched]} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_top_drc.rpt -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-} else {
-  global_route -end_incremental
-}
-puts "eco_top: [dict size $touched] nets routed again, $markers markers"
-global_connect
+lassign [eco_route_finish $block $cells_before $reports/eco_top_drc.rpt] rerouted markers
+puts "eco_top: $rerouted nets routed again, $markers markers"
 
 write_db $build/5_4_eco.odb
 
@@ -277,8 +254,9 @@ puts $summary [format "after: min slack SS %.2f FF %.2f, removal at the synchron
 puts $summary [format "after: setup slack SS %.2f (shift period)" [sta::worst_slack -max -scene SS]]
 puts $summary [format "clock nets over 60 ps at TT: before %d, after %d (%d driver changes)" $before_clock \
   [dict size [clock_slew_nets 60.0]] $clock_fixes]
+puts $summary "nets split for slew $slew_splits"
 puts $summary "delay cells put on short endpoints $patched"
-puts $summary "nets routed again [dict size $touched]"
+puts $summary "nets routed again $rerouted"
 puts $summary "drc markers $markers"
 close $summary
 puts [exec cat $reports/eco_top_summary.txt]

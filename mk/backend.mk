@@ -38,8 +38,8 @@ lane-route: lane-global-route
 # Hold repair with extracted parasitics
 lane-eco: lane-route
 	$(call stage,$@,$(LANE_DIR),flow/eco.tcl,$(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/reports/eco_summary.txt,\
-	  $(KIT) $(CELL_LIST) $(LANE_SDC_FILES) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef,\
-	  SDC=$(LANE_SDC) $(LANE_BELOW))
+	  $(KIT) flow/eco_common.tcl $(CELL_LIST) $(LANE_SDC_FILES) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef,\
+	  SDC=$(LANE_SDC) ECO_REROUTE=all $(LANE_BELOW))
 
 lane-finish: lane-eco
 	$(call stage,$@,$(LANE_DIR),flow/finish.tcl,$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def \
@@ -72,7 +72,7 @@ top-route: top-global-route
 
 top-eco: top-route
 	$(call stage,$@,$(TOP_DIR),flow/eco.tcl,$(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/reports/eco_summary.txt,\
-	  $(KIT) $(CELL_LIST) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef,\
+	  $(KIT) flow/eco_common.tcl $(CELL_LIST) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef,\
 	  SDC=$(TOP_SDC) $(TOP_BELOW))
 
 # Second round in the shift mode: slew, hold and removal on the extraction
@@ -81,7 +81,7 @@ TOP_SHIFT_SDC_FILES = constraints/tla_top.shift.sdc constraints/common.sdc
 top-eco-shift: top-eco
 	$(call stage,$@,$(TOP_DIR),flow/eco_top.tcl,$(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_4_eco.spef \
 	    $(TOP_DIR)/reports/eco_top_summary.txt,\
-	  $(KIT) $(CELL_LIST) $(TOP_SHIFT_SDC_FILES) $(TOP_BELOW_FILES) $(ABSTRACT_DIR)/tla_lane_TT.lib \
+	  $(KIT) flow/eco_common.tcl $(CELL_LIST) $(TOP_SHIFT_SDC_FILES) $(TOP_BELOW_FILES) $(ABSTRACT_DIR)/tla_lane_TT.lib \
 	    $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.spef,\
 	  SDC=constraints/tla_top.shift.sdc $(TOP_BELOW) EXTRA_LIBS_TT=$(ABSTRACT_DIR)/tla_lane_TT.lib)
 
