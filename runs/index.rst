@@ -198,3 +198,47 @@ A dash means that the stage was not reached.
      - 0
      - 2995
      - :doc:`t4_top_second_eco`
+   * - I1
+     - 2026-12-23
+     - tla_top
+     - static IR breakdown of T4 and grid study on its placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`i1_top_ir_study`
+   * - E1
+     - 2026-12-23
+     - tla_top
+     - ECO round timing against sign-off on the T4 database
+     - +33.9
+     - 
+     - -1.19 (FF)
+     - 
+     - 
+     - 
+     - :doc:`e1_eco_timing`
+   * - E2
+     - 2026-12-23
+     - tla_top
+     - diagnosis of the T4 slew miss on one crossbar select net
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`e2_slew_net`
+   * - L8
+     - 2026-12-23
+     - tla_lane
+     - sign-off (whole run, closure changes), SIGNOFF PASS
+     - +5.5
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 2684
+     - :doc:`l8_lane_closure`

@@ -1,21 +1,24 @@
 name,figure,value
+tla_lane,bench_after_reset_wait_max,0
 tla_lane,bench_cycles,7587
 tla_lane,bench_event_latency_cycles,12
 tla_lane,bench_lane_rate_permille,1000
 tla_lane,bench_rate_window_end_ns,4981
 tla_lane,bench_rate_window_start_ns,431
-tla_lane,cell_area_um2,2650.53
-tla_lane,core_area_um2,8370.09
-tla_lane,die_area_um2,8793.72
+tla_lane,bench_readout_wait_max,5
+tla_lane,bench_register_wait_max,4
+tla_lane,cell_area_um2,2683.73
+tla_lane,core_area_um2,8433.07
+tla_lane,die_area_um2,8858.22
 tla_lane,excepted_endpoints,0
 tla_lane,exceptions,4
-tla_lane,hold_slack_ns,0.007478
+tla_lane,hold_slack_ns,0.00688
 tla_lane,period_ns,1.111
-tla_lane,power_mw,58.5716
-tla_lane,setup_slack_ns,0.035399
-tla_lane,synth_cells,14926
-tla_lane,timed_endpoints,16908
-tla_lane,wire_length_um,127362
+tla_lane,power_mw,32.5329
+tla_lane,setup_slack_ns,0.005546
+tla_lane,synth_cells,15196
+tla_lane,timed_endpoints,16976
+tla_lane,wire_length_um,129558
 tla_top,bench_cycles,7587
 tla_top,bench_event_latency_cycles,12
 tla_top,bench_lane_rate_permille,1000
