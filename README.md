@@ -16,35 +16,37 @@ It is built RTL to GDS on ASAP7 with a restricted cell list at 900 MHz, as
 region west and the event macros east.
 
 The design is **not signed off**.
-`tla_lane` is signed off: its whole run ends `SIGNOFF PASS tla_lane` (runs
-L6, and L7 after a rebuild by make on a new machine).
-`tla_top` has been through the whole flow to GDS, built by make with a
-second ECO round in the shift mode (run T4), and its whole run passed 25
-checks.
-Open are static IR drop (5.70% against 2.25%), slew at 27 pins of one net
-and hold at FF by 1.19 ps on one scan endpoint.
-The misses stand in `signoff/pending` with their figures.
+`tla_lane` is signed off: its whole run ends `SIGNOFF PASS tla_lane` (run L8,
+rebuilt with the changes at closure: 8-bit transport-loss epoch, gated macro
+clocks, flow macros read only for TCP).
+`tla_top` was last signed off whole before those changes (run T4), with 25
+checks passed and static IR drop, slew at 27 pins of one net and hold at FF
+by 1.19 ps open.
+The top is being rebuilt with `SKID_DEPTH` 4, the new lane, the new power
+grid and the corrected ECO rounds; until its whole run, the T4 misses stand
+in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +35.4 ps; top +33.8 ps at sign-off | L6, T4 |
-| hold at FF (and SS, TT) | 0 ps | lane +7.5 ps; top -1.19 ps at FF on one scan endpoint (open); removal in shift met | L6, T4 |
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +5.5 ps; top +33.8 ps at sign-off | L8, T4 |
+| hold at FF (and SS, TT) | 0 ps | lane +6.9 ps; top -1.19 ps at FF on one scan endpoint (open); removal in shift met | L8, T4 |
 | scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.61 ns | L6, T4 |
 | descriptor rate per lane | 1000 permille | 1000 at SKID_DEPTH 1 to 4 | bench `workload`, `make skid-sweep` |
 | descriptor to event latency | 15 cycles | 12 | bench `workload` |
 | top outline | 1.5:1 | 198.7 x 298.1 um (1.500) | P4 |
-| partition utilization | 56% at the floorplan | 56.04% at the floorplan, 59% after repair and routing | P1, L6 |
+| die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,858 um2; top 59,235 um2 before the rebuild | L8, T4 |
+| partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | L8 |
 | top channels | 10 um | 6.48 um between lanes, 8.64 um south | P4 |
-| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L6, T4 |
-| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.40% VDD, 0.44% VSS; top 5.70% VDD, 4.81% VSS at the lanes' centres (open) | L6, T4 |
-| hold buffers | under 8% of cell area | lane 2.9%; top 2.5% | L7, T4 |
+| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L8, T4 |
+| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 5.70% VDD, 4.81% VSS at the lanes' centres (open), 0.78% and 1.70% estimated for the new grid | L8, T4, I1 |
+| power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 253 mW before | L8, T4 |
+| hold buffers | under 8% of cell area | lane 2.9%; top 2.5% | L8, T4 |
 | SLVT cells | at most 25% | lane 0.09% (14 cells) in the final netlist; top 1.0% (181 cells) | L7, T4 |
 | off-list instances | none | none in the lane's final netlist; none in the top's | L7, T4 |
-| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L6, T4 |
-| cells | lane 40,000, top 32,000 | lane 16,337 after routing; top 17,968 of its own after routing | L6, T4 |
-
+| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L8, T4 |
+| cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 17,968 of its own after routing | L8, T4 |
 Run records are in `runs/` (`runs/index.rst`).
 Figures that rest on the SRAM abstracts are estimates, because the macros
 have typical-only timing views.
@@ -100,5 +102,7 @@ It takes hours and runs outside CI.
 ## RTL freeze
 
 The RTL is frozen at commit 884637c.
+The changes at closure (commits 6101a0e and 910681a) came from the design
+review and are recorded in `doc/design_review.rst`.
 After it, an RTL change needs a reason from a report, a review or a failing
 test, written in its commit and in `doc/design_review.rst`.
