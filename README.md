@@ -43,8 +43,8 @@ in `signoff/pending` with their figures.
 | static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 5.70% VDD, 4.81% VSS at the lanes' centres (open), 0.78% and 1.70% estimated for the new grid | L8, T4, I1 |
 | power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 253 mW before | L8, T4 |
 | hold buffers | under 8% of cell area | lane 2.9%; top 2.5% | L8, T4 |
-| SLVT cells | at most 25% | lane 0.09% (14 cells) in the final netlist; top 1.0% (181 cells) | L7, T4 |
-| off-list instances | none | none in the lane's final netlist; none in the top's | L7, T4 |
+| SLVT cells | at most 25% | lane 0.19% (31 cells) in the final netlist; top 1.0% (181 cells) | L8, T4 |
+| off-list instances | none | none in the lane's final netlist; none in the top's | L8, T4 |
 | DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L8, T4 |
 | cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 17,968 of its own after routing | L8, T4 |
 Run records are in `runs/` (`runs/index.rst`).
