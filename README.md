@@ -51,6 +51,22 @@ Run records are in `runs/` (`runs/index.rst`).
 Figures that rest on the SRAM abstracts are estimates, because the macros
 have typical-only timing views.
 
+## Known weaknesses
+
+- The top's mutants 30 and 105 (`tla_apb_slave.sv`, the condition that
+  steps the APB request token) survive. A readout is issued only when none is
+  outstanding, and the token is copied with the command, so the token compare
+  is always true where it is evaluated and no output can show the change. The
+  mutant check passes with them (29 of 30 and 19 of 20 caught).
+- The lane's ECO round routes every net again, because its incremental route
+  stopped twice on DRT-1231 at a pin of an untouched net (run L8). The top's
+  rounds still route incrementally and can meet the same stop.
+- The top's IR figures for the new grid are estimates from the T4 placement
+  (run I1), in which the analysis reads each lane as one node tied to all its
+  pin pieces.
+- `make signoff` has not been run end to end as one target; its parts were
+  run one by one.
+
 ## Layout of the repository
 
 | folder | content |
