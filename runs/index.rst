@@ -242,3 +242,14 @@ A dash means that the stage was not reached.
      - 0
      - 2684
      - :doc:`l8_lane_closure`
+   * - T5
+     - 2026-12-23
+     - tla_top
+     - global route (rebuild at closure)
+     - +11.0
+     - 
+     - +2.0 (FF)
+     - 0
+     - 
+     - 
+     - :doc:`t5_top_rebuild`
