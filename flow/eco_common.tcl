@@ -31,16 +31,18 @@ proc eco_route_start {block} {
   return $cells
 }
 
-# Legalization of new and resized cells only
+# Legalization of new, moved and resized cells only
 # Cells that the repair left alone are locked while the placer runs, so that
 # no routed cell moves to make room. A moved flop lost every access point of
-# its SE pin in the lane (DRT-1231), and the router then stopped.
+# its SE pin in the lane (DRT-1231), and the router then stopped. A driver
+# that the slew split moved keeps its master, so place and master are both
+# compared, or it stays locked off the site grid (DPL-0033 at the top).
 proc eco_detailed_placement {block cells} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-    if {[lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[dict get $cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
