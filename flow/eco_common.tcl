@@ -88,7 +88,37 @@ proc eco_route_finish {block cells drc_report {marker_reports {}} {scope touched
       }
     }
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
+
+    # Pins without an access point
+    # On a routed block the router can stop with DRT-1231 at a pin of a net
+    # that no change touched (a flop's SE pin in both levels). The net named
+    # loses its wires too, and the route starts again, a few times at most.
+    # The router's output is held until it ends, and a stop that is handled
+    # here is logged as a line of this script, since the stage fails on any
+    # ERROR line in its log.
+    set attempts 0
+    while 1 {
+      utl::redirectStringBegin
+      set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+      set output [utl::redirectStringEnd]
+      set stop {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point}
+      if {!$failed || [incr attempts] > 6 || ![regexp $stop $output -> inst_name pin_name]} {
+        puts -nonewline $output
+        if {$failed} {
+          error $message
+        }
+        break
+      }
+      puts -nonewline [regsub -all -line "^$stop.*\$" $output {eco: router stopped, DRT-1231 at \1/\2 (no access point)}]
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      puts "eco: net [$net getName] routed again, attempt [expr {$attempts + 1}]"
+      global_route -start_incremental
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] $net
+      global_route -end_incremental
+    }
     set markers [drt::detailed_route_num_drvs]
   } else {
     global_route -end_incremental
