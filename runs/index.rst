@@ -253,3 +253,14 @@ A dash means that the stage was not reached.
      - 
      - 
      - :doc:`t5_top_rebuild`
+   * - T6
+     - 2026-12-23
+     - tla_top
+     - sign-off (whole run, rebuild at closure); IR and slew pass, hold at FF and clock slew at TT open
+     - +16.2 (sign-off)
+     - 0
+     - -0.455 (FF, sign-off)
+     - 0
+     - 0
+     - 4353
+     - :doc:`t6_top_closure`

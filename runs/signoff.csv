@@ -19,21 +19,24 @@ tla_lane,setup_slack_ns,0.005546
 tla_lane,synth_cells,15196
 tla_lane,timed_endpoints,16976
 tla_lane,wire_length_um,129558
+tla_top,bench_after_reset_wait_max,0
 tla_top,bench_cycles,7587
 tla_top,bench_event_latency_cycles,12
 tla_top,bench_lane_rate_permille,1000
 tla_top,bench_rate_window_end_ns,4981
 tla_top,bench_rate_window_start_ns,431
-tla_top,cell_area_um2,2995.4
-tla_top,core_area_um2,58166
-tla_top,die_area_um2,59234.5
+tla_top,bench_readout_wait_max,5
+tla_top,bench_register_wait_max,4
+tla_top,cell_area_um2,4352.54
+tla_top,core_area_um2,58267.1
+tla_top,die_area_um2,59336.4
 tla_top,excepted_endpoints,258
 tla_top,exceptions,14
-tla_top,hold_slack_ns,-0.001188
+tla_top,hold_slack_ns,-0.000455
 tla_top,max_delays_ns,11.111
 tla_top,period_ns,1.111
-tla_top,power_mw,253.24
-tla_top,setup_slack_ns,0.033792
-tla_top,synth_cells,15731
-tla_top,timed_endpoints,19279
-tla_top,wire_length_um,271043
+tla_top,power_mw,145.292
+tla_top,setup_slack_ns,0.016192
+tla_top,synth_cells,21111
+tla_top,timed_endpoints,28699
+tla_top,wire_length_um,304751
