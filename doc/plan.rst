@@ -933,6 +933,25 @@ A fanout limit of 32 in the flow SDC was tried at placement and dropped.
 Repair then buffered 119 nets, partly with HB3xp67 delay cells, and setup at
 placement fell from +79 ps to -178 ps on the grant path.
 
+Routing in the ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A round legalizes only the cells that it added, resized or moved.
+Every other placed cell is locked while the placer runs, so that no routed
+cell moves to make room, and a cell counts as unchanged only where both its
+place and its master are as they were before the round.
+The nets of changed cells lose their wires and are routed again.
+
+On a routed block the router can stop with DRT-1231 (a pin without an access
+point) at a pin whose net no change touched.
+It happened at a flop's SE pin in both levels (runs L8 and T6).
+The round then takes the wires off the net named as well and starts the
+router again, at most six times.
+At the top the one retry of run T6 began from as many violations as a
+first detailed route and took 1 h 34 min, so a retry costs about a full route.
+The lane's round routes every net again from the start (``ECO_REROUTE=all``,
+25 minutes), which it adopted in run L8.
+
 Sizes and margins
 -----------------
 

@@ -19,34 +19,35 @@ The design is **not signed off**.
 `tla_lane` is signed off: its whole run ends `SIGNOFF PASS tla_lane` (run L8,
 rebuilt with the changes at closure: 8-bit transport-loss epoch, gated macro
 clocks, flow macros read only for TCP).
-`tla_top` was last signed off whole before those changes (run T4), with 25
-checks passed and static IR drop, slew at 27 pins of one net and hold at FF
-by 1.19 ps open.
-The top is being rebuilt with `SKID_DEPTH` 4, the new lane, the new power
-grid and the corrected ECO rounds; until its whole run, the T4 misses stand
-in `signoff/pending` with their figures.
+`tla_top` was rebuilt with `SKID_DEPTH` 4, that lane, the new power grid and
+the corrected ECO rounds, and run whole (run T6): 25 checks pass, among them
+static IR drop (0.71% VDD, 0.69% VSS against 2.25%), slew, DRC, LVS and the
+die-area goal.
+Hold at FF misses by 0.455 ps on one scan endpoint, and clock slew at TT is
+74 ps against 60 ps on 22 pins of the event buffer's gated clock.
+These and the flat-timing misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +5.5 ps; top +33.8 ps at sign-off | L8, T4 |
-| hold at FF (and SS, TT) | 0 ps | lane +6.9 ps; top -1.19 ps at FF on one scan endpoint (open); removal in shift met | L8, T4 |
-| scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.61 ns | L6, T4 |
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +5.5 ps; top +16.2 ps at sign-off | L8, T6 |
+| hold at FF (and SS, TT) | 0 ps | lane +6.9 ps; top -0.455 ps at FF on one scan endpoint (open), +8.4 ps at SS; removal in shift met | L8, T6 |
+| scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.65 ns | L6, T6 |
 | descriptor rate per lane | 1000 permille | 1000 at SKID_DEPTH 1 to 4 | bench `workload`, `make skid-sweep` |
 | descriptor to event latency | 15 cycles | 12 | bench `workload` |
-| top outline | 1.5:1 | 198.7 x 298.1 um (1.500) | P4 |
-| die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,858 um2; top 59,235 um2 before the rebuild | L8, T4 |
+| top outline | 1.5:1 | 198.9 x 298.4 um (1.500) | T6 |
+| die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,858 um2; top 59,336 um2 | L8, T6 |
 | partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | L8 |
 | top channels | 10 um | 6.48 um between lanes, 8.64 um south | P4 |
-| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L8, T4 |
-| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 5.70% VDD, 4.81% VSS at the lanes' centres (open), 0.78% and 1.70% estimated for the new grid | L8, T4, I1 |
-| power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 253 mW before | L8, T4 |
-| hold buffers | under 8% of cell area | lane 2.9%; top 2.5% | L8, T4 |
-| SLVT cells | at most 25% | lane 0.19% (31 cells) in the final netlist; top 1.0% (181 cells) | L8, T4 |
-| off-list instances | none | none in the lane's final netlist; none in the top's | L8, T4 |
-| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L8, T4 |
-| cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 17,968 of its own after routing | L8, T4 |
+| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L8, T6 |
+| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 0.71% VDD, 0.69% VSS (5.70% and 4.81% before the new grid and lane pins) | L8, T6, T4 |
+| power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 145.3 mW (253.2 mW before) | L8, T6, T4 |
+| hold buffers | under 8% of cell area | lane 2.9%; top 3.15% | L8, T6 |
+| SLVT cells | at most 25% | lane 0.19% (31 cells) in the final netlist; top 0.79% (193 cells) | L8, T6 |
+| off-list instances | none | none in the lane's final netlist; none in the top's | L8, T6 |
+| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L8, T6 |
+| cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 24,428 of its own after routing | L8, T6 |
 Run records are in `runs/` (`runs/index.rst`).
 Figures that rest on the SRAM abstracts are estimates, because the macros
 have typical-only timing views.
@@ -58,12 +59,18 @@ have typical-only timing views.
   outstanding, and the token is copied with the command, so the token compare
   is always true where it is evaluated and no output can show the change. The
   mutant check passes with them (29 of 30 and 19 of 20 caught).
-- The lane's ECO round routes every net again, because its incremental route
-  stopped twice on DRT-1231 at a pin of an untouched net (run L8). The top's
-  rounds still route incrementally and can meet the same stop.
-- The top's IR figures for the new grid are estimates from the T4 placement
-  (run I1), in which the analysis reads each lane as one node tied to all its
-  pin pieces.
+- The router can stop an ECO round with DRT-1231 at a pin of a net that no
+  change touched (runs L8 and T6). The lane's round routes every net again
+  from the start. The top's rounds route incrementally and, on that stop,
+  take the named net's wires off and start again, which in run T6 cost a
+  route as long as the first detailed route (1 h 34 min).
+- The static IR analysis reads each lane as one node tied to all its supply
+  pin pieces, so the top's figure spreads a lane's current over the pieces
+  where the top's grid is strongest. The drop inside a lane is covered by
+  the lane's own sign-off (0.49%), and the two together stay within 3%.
+- The second ECO round at the top puts a delay cell only on endpoints that
+  are short before its reroute, so a fraction of a picosecond of hold can be
+  lost after it (runs T4 and T6).
 - `make signoff` has not been run end to end as one target; its parts were
   run one by one.
 
