@@ -168,6 +168,27 @@ open is hold at FF by 0.455 ps on one scan endpoint and clock slew at TT on
      - 0, 0
      - 
 
+The drop was broken down again from the run's own files
+(``make ir-breakdown``). The worst VDD point is no longer a lane but a clock
+buffer of the top's own tree in the west region, and most of its drop lies in
+the cell rails:
+
+.. code-block:: text
+
+   VDD: 4.95 mV (0.71% of 0.7 V) at delaybuf_39_clk (42.066, 154.71), 231 edges from a source
+     M9 0.00   V8 0.08   M8 0.47   V7 0.07   M7 0.05   V6 0.04   M6 0.21   V5 0.05
+     M5 0.21   V4 0.07   V3 0.10   V2 0.07   M2 0.23   V1 0.93   M1 1.92   rest 0.45 (mV)
+   VSS: 4.80 mV (0.69% of 0.7 V) at block_clock_trunk3831 (2.7, 154.98), 176 edges from a source
+     M9 0.22   V8 0.12   M8 1.14   V7 0.10   M7 0.19   V6 0.04   M6 0.13   V5 0.05
+     M5 0.23   V4 0.09   V3 0.13   V2 0.09   M2 1.08   V1 0.07   M1 0.44   rest 0.69 (mV)
+   ir_breakdown: VSS: the path accounts for 4.11 of 4.80 mV
+
+The script fails the VSS breakdown, because 14.3% of the drop is left
+unassigned and it accepts at most 10%, so the VSS lines are given only as
+what the script printed. Its worst point is the clock trunk buffer at the
+west edge, beside the clock pin, with the largest parts in M8 and in the M2
+rails.
+
 The power and IR figures rest on the SRAM abstracts and the lanes' own
 power of run L8 (32.53 mW each), so they are estimates.
 
