@@ -116,6 +116,11 @@ open is hold at FF by 0.455 ps on one scan endpoint and clock slew at TT on
 22 pins of the event buffer's gated output clock, listed in
 ``signoff/pending`` with their figures.
 
+With the new pending list, ``signoff run signoff/tla_top.toml --only
+electrical,ir,clocks,slack`` on the same database (its own ``--out``) gives
+electrical and ir PASS and slack and clocks OPEN. The whole run was not
+repeated.
+
 .. list-table::
    :header-rows: 1
 
