@@ -106,14 +106,46 @@ top-finish: top-eco-last lane-finish
 gds: lane-finish top-finish
 
 # Hand-off views of both levels
+# Every view is read back once: the GDS in KLayout, and the LEF, Liberty,
+# netlists, SPEFs and SDCs in one OpenROAD session per level and corner,
+# with the func SDC at SS and TT and the shift SDC at FF. The restricted
+# list is read by the cell check on both hand-off netlists.
+HANDOFF_READS := SS:func TT:func FF:shift
 handoff: gds lane-abstract
-	mkdir -p $(HANDOFF_DIR)/tla_lane $(HANDOFF_DIR)/tla_top
-	cp $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.v $(ABSTRACT_DIR)/tla_lane.lef \
-	  $(foreach corner,$(CORNERS),$(ABSTRACT_DIR)/tla_lane_$(corner).lib $(LANE_DIR)/6_final_$(corner).spef) \
-	  constraints/tla_lane.func.sdc constraints/tla_lane.shift.sdc constraints/common.sdc \
-	  $(HANDOFF_DIR)/tla_lane/
-	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v \
-	  $(foreach corner,$(CORNERS),$(TOP_DIR)/6_final_$(corner).spef) \
-	  constraints/tla_top.func.sdc constraints/tla_top.shift.sdc constraints/common.sdc \
-	  $(HANDOFF_DIR)/tla_top/
-	ls -l $(HANDOFF_DIR)/tla_lane $(HANDOFF_DIR)/tla_top
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/tla_lane $(HANDOFF_DIR)/tla_top $(HANDOFF_DIR)/cells
+	for level in tla_lane tla_top; do \
+	  dir=$(BUILD)/$$level; \
+	  cp $$dir/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp $$dir/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  for corner in $(CORNERS); do cp $$dir/6_final_$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/common.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	cp $(ABSTRACT_DIR)/tla_lane.lef $(foreach corner,$(CORNERS),$(ABSTRACT_DIR)/tla_lane_$(corner).lib) $(HANDOFF_DIR)/tla_lane/
+	cp $(BUILD)/cells/allowed.txt $(BUILD)/cells/dont_use.txt $(BUILD)/cells/removed.tsv $(HANDOFF_DIR)/cells/
+	set -o pipefail; $(PYTHON_EXE) scripts/read_gds.py --handoff $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/read_gds.log
+	@status=0; \
+	for level in tla_lane tla_top; do \
+	  for read in $(HANDOFF_READS); do \
+	    corner=$${read%%:*}; mode=$${read##*:}; log=$(HANDOFF_DIR)/read_$${level}_$$corner.log; \
+	    LEVEL=$$level CORNER=$$corner MODE=$$mode HANDOFF=$(HANDOFF_DIR) KIT=$(KIT) BUILD=$(BUILD) \
+	      timeout 900 openroad -no_init -exit scripts/read_views.tcl > $$log 2>&1 || status=1; \
+	    grep -h "^hand-off\|^PASS\|^FAIL\|ERROR" $$log || { echo "FAIL hand-off $$level at $$corner: no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	for level in tla_lane tla_top; do \
+	  python3 scripts/check_cells.py --allowed $(HANDOFF_DIR)/cells/allowed.txt --dont-use $(HANDOFF_DIR)/cells/dont_use.txt \
+	    $$( [ $$level = tla_top ] && echo --block tla_lane ) \
+	    $(HANDOFF_DIR)/$$level/$$level.v || status=1; \
+	done; \
+	exit $$status
+	ls -l $(HANDOFF_DIR)/tla_lane $(HANDOFF_DIR)/tla_top $(HANDOFF_DIR)/cells
+
+# README picture of the final top
+TOP_PICTURE := runs/img/tla_top_layout.png
+.PHONY: picture
+picture: top-finish
+	ODB=$(TOP_DIR)/6_final.odb PICTURE=$(TOP_PICTURE) WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 5 $(TOP_DIR)/logs/picture.log; exit 1; }
+	test -s $(TOP_PICTURE)
