@@ -9,7 +9,7 @@ ci-signoff:
 	signoff run signoff/tla_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_lane
 	signoff run signoff/tla_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top
 
-ci-selftests: check-floorplan-selftest checks-selftest
+ci-selftests: check-floorplan-selftest checks-selftest handoff-selftest
 
 ci-early: ci-flow $(BUILD)/tla_top/1_synth.v
 	signoff run signoff/tla_lane.toml --early $(BUILD)/tla_lane/3_3_place_gp.odb -j 8

@@ -68,16 +68,24 @@ if {$level eq "tla_top"} {
 }
 
 # Parasitics
-# A driver without parasitics counts only where its net has a load, since
-# an unread input port has no wire.
+# The report names driver pins and ports. A driver without parasitics
+# counts only where its net has a load, since an unread input port has no
+# wire.
 read_spef $spef
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing 0
 foreach name [lrange [split [string trim $annotation] "\n"] 1 end] {
   set name [string trim $name]
   if {$name eq "" || [string match "Found *" $name]} continue
-  set net [get_nets -quiet $name]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "the annotation report names $name, which is neither a pin nor a port"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads]} {
     incr missing
   }
 }
