@@ -157,14 +157,15 @@ handoff-selftest: $(CELL_LIST)
 	grep -q "^FAIL hand-off GDS: .*tla_lane.gds has top cells \['other'\], not tla_lane" $(HANDOFF_SELFTEST_DIR)/gds.log
 	grep -q "^FAIL hand-off GDS: .*tla_top.gds is missing or empty" $(HANDOFF_SELFTEST_DIR)/gds.log
 	cp tests/cases/checks_flat_lane.v $(HANDOFF_SELFTEST_DIR)/tla_lane/tla_lane.v
-	printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "tla_lane"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' \
+	printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "tla_lane"' '*DATE "none"' '*VENDOR "none"' '*PROGRAM "none"' \
+	  '*VERSION "none"' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' \
 	  '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '*PORTS' 'y O' \
 	  '*D_NET y 1.0' '*CONN' '*P y O' '*I buffer:Y O' '*CAP' '1 y 1.0' '*RES' '1 buffer:Y y 10.0' '*END' \
 	  > $(HANDOFF_SELFTEST_DIR)/tla_lane/tla_lane_SS.spef
 	cp tests/cases/handoff_lane.func.sdc $(HANDOFF_SELFTEST_DIR)/tla_lane/tla_lane.func.sdc
 	if LEVEL=tla_lane CORNER=SS MODE=func HANDOFF=$(HANDOFF_SELFTEST_DIR) KIT=$(KIT) BUILD=$(BUILD) \
 	    openroad -no_init -exit scripts/read_views.tcl > $(HANDOFF_SELFTEST_DIR)/views.log 2>&1; then \
-	  cat $(HANDOFF_SELFTEST_DIR)/views.log; echo "read_views passed a SPEF without nets"; exit 1; fi
+	  cat $(HANDOFF_SELFTEST_DIR)/views.log; echo "read_views passed a SPEF of one net"; exit 1; fi
 	grep "^FAIL" $(HANDOFF_SELFTEST_DIR)/views.log
 	grep -q "^FAIL hand-off tla_lane at SS in func: [1-9][0-9]* driven nets with loads have no parasitics" $(HANDOFF_SELFTEST_DIR)/views.log
 	rm $(HANDOFF_SELFTEST_DIR)/tla_lane/tla_lane_SS.spef
