@@ -952,6 +952,31 @@ first detailed route and took 1 h 34 min, so a retry costs about a full route.
 The lane's round routes every net again from the start (``ECO_REROUTE=all``,
 25 minutes), which it adopted in run L8.
 
+A round writes its database before it extracts.
+Extraction rewrites the wires of every net, and a database written after it
+lost the router's patches and via enclosures (run T7, thousands of M2
+minimum-area and V1 enclosure markers at sign-off).
+
+The last round at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has three rounds: the first in the functional constraints with scan
+free, the second in the shift mode with the first round's extraction, and a
+last one (``flow/eco_last.tcl``) on the second round's own extraction.
+The second round places its delay cells before its reroute, so an endpoint
+that only its reroute makes short stays short (0.455 ps at FF in run T6).
+The last round mends those, and it also splits the clock leaves that are
+still over the typical slew limit of 60 ps with the largest buffer of the
+list.
+Such a leaf gets a second driver of the same master on the same input net,
+with half of the loads, so the tree keeps its depth.
+
+Its hold margins are 3 ps on register paths and 12 ps on paths from an input
+port on ``clk``.
+The 12 ps cover flat timing, whose mean clock arrival takes in the lanes'
+registers and lies about 9 ps earlier at SS than the top's own (run T6), so
+that a port path reads 9 ps worse flat than at sign-off.
+
 Sizes and margins
 -----------------
 

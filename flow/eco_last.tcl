@@ -6,8 +6,8 @@
 # extracted (u_ingress0.port_data[101]/SI in run T6). The leaves of the event
 # buffer's gated output clock also stayed over the typical slew limit with
 # BUFx16f drivers, the largest buffer of the list. This round works from the
-# extraction that sign-off reads, and after its own reroute it extracts
-# again and mends what is still short, twice at most.
+# extraction that sign-off reads, with margins for the change that its own
+# reroute brings, and reports the slack on its own extraction.
 set_thread_count $::env(THREADS)
 source $::env(KIT)
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -195,7 +195,7 @@ set before_clock [dict size [leaf_slews $clock_slew_limit]]
 puts [format "eco_last: before, min slack SS %.2f FF %.2f ps, %d endpoints below 0, %d under their margin, %d clock leaves over %.0f ps at TT" \
   $before_hold_ss $before_hold_ff $before_short $before_margin $before_clock $clock_slew_limit]
 
-# First pass: clock leaves, then hold
+# Clock leaves, then hold
 # Leaves are split down to 5 ps under the limit. The halves' shorter wires
 # bring their clock a little earlier, so hold is judged after the split.
 set cells_before [eco_route_start $block]
@@ -208,33 +208,18 @@ patch_short $register_margin $port_margin
 eco_detailed_placement $block $cells_before
 check_placement -verbose
 lassign [eco_route_finish $block $cells_before $reports/eco_last_drc.rpt] rerouted markers
-puts "eco_last: pass 1, $rerouted nets routed again, $markers markers"
+puts "eco_last: $rerouted nets routed again, $markers markers"
+
+# The database is written ahead of the extraction, because extraction
+# rewrites the wires of every net. Written after it, the final GDS lost the
+# router's patches and the enclosures of its vias (18,417 V1 enclosure and
+# 15,128 M2 minimum-area markers at sign-off).
+write_db $build/5_5_eco.odb
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/5_5_eco.spef
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build/5_5_eco.spef
 }
-
-# Second pass, only where the new extraction still reads short
-set passes 1
-set short [hold_short 0.5 [expr {$port_margin - 2.0}]]
-if {[dict size $short]} {
-  puts "eco_last: [dict size $short] endpoints still short after pass 1: [dict keys $short]"
-  set cells_before [eco_route_start $block]
-  patch_short $register_margin $port_margin
-  eco_detailed_placement $block $cells_before
-  check_placement -verbose
-  lassign [eco_route_finish $block $cells_before $reports/eco_last_drc.rpt] rerouted_again markers
-  incr rerouted $rerouted_again
-  puts "eco_last: pass 2, $rerouted_again nets routed again, $markers markers"
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $build/5_5_eco.spef
-  foreach corner {SS FF TT} {
-    read_spef -corner $corner $build/5_5_eco.spef
-  }
-  incr passes
-}
-write_db $build/5_5_eco.odb
 
 # Summary
 set summary [open $reports/eco_last_summary.txt w]
@@ -249,7 +234,6 @@ puts $summary [format "after: setup slack SS %.2f (shift period), slew violators
 puts $summary "hold margins: register paths $register_margin ps, paths from input ports $port_margin ps"
 puts $summary "clock leaves split $clock_splits"
 puts $summary "delay cells put on short endpoints $patched"
-puts $summary "passes $passes"
 puts $summary "nets routed again $rerouted"
 puts $summary "drc markers $markers"
 close $summary
