@@ -264,3 +264,14 @@ A dash means that the stage was not reached.
      - 0
      - 4353
      - :doc:`t6_top_closure`
+   * - T7
+     - 2026-12-23
+     - tla_top
+     - sign-off (whole run, last ECO round), SIGNOFF PASS
+     - +16.8 (sign-off)
+     - 0
+     - +2.24 (FF, sign-off)
+     - 0
+     - 0
+     - 4355
+     - :doc:`t7_top_last_eco`

@@ -27,16 +27,16 @@ tla_top,bench_rate_window_end_ns,4981
 tla_top,bench_rate_window_start_ns,431
 tla_top,bench_readout_wait_max,5
 tla_top,bench_register_wait_max,4
-tla_top,cell_area_um2,4352.54
+tla_top,cell_area_um2,4354.73
 tla_top,core_area_um2,58267.1
 tla_top,die_area_um2,59336.4
 tla_top,excepted_endpoints,258
 tla_top,exceptions,14
-tla_top,hold_slack_ns,-0.000455
+tla_top,hold_slack_ns,0.002244
 tla_top,max_delays_ns,11.111
 tla_top,period_ns,1.111
-tla_top,power_mw,145.292
-tla_top,setup_slack_ns,0.016192
+tla_top,power_mw,145.293
+tla_top,setup_slack_ns,0.016819
 tla_top,synth_cells,21111
 tla_top,timed_endpoints,28699
-tla_top,wire_length_um,304751
+tla_top,wire_length_um,304625

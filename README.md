@@ -10,44 +10,51 @@ Configuration and context readout use an APB port on its own clock.
 It is built RTL to GDS on ASAP7 with a restricted cell list at 900 MHz, as
 `tla_top` with four instances of the hardened partition `tla_lane`.
 
-![tla_top after placement](runs/img/tla_top_place.png)
+![tla_top, final layout of run T7](runs/img/tla_top_layout.png)
 
-`tla_top` after placement, with the four lanes in one column, the dispatch
-region west and the event macros east.
+The final `tla_top` (run T7, drawn by `make picture`): the four lanes (green)
+in one column, the ingress units (cyan) and crossbars (magenta) in the west
+dispatch region, and the record merge (dark green), the event buffer (red)
+and its two macros (yellow) in the east region.
 
-The design is **not signed off**.
-`tla_lane` is signed off: its whole run ends `SIGNOFF PASS tla_lane` (run L8,
-rebuilt with the changes at closure: 8-bit transport-loss epoch, gated macro
-clocks, flow macros read only for TCP).
-`tla_top` was rebuilt with `SKID_DEPTH` 4, that lane, the new power grid and
-the corrected ECO rounds, and run whole (run T6): 25 checks pass, among them
-static IR drop (0.71% VDD, 0.69% VSS against 2.25%), slew, DRC, LVS and the
-die-area goal.
-Hold at FF misses by 0.455 ps on one scan endpoint, and clock slew at TT is
-74 ps against 60 ps on 22 pins of the event buffer's gated clock.
-These and the flat-timing misses stand in `signoff/pending` with their figures.
+Both levels are signed off on the restricted list.
+`tla_lane` ends `SIGNOFF PASS tla_lane` (run L8) and `tla_top` ends
+`SIGNOFF PASS tla_top` with 29 checks passed (run T7, its last ECO round),
+and the project's own checks pass on the final netlists.
+`signoff/pending` is empty.
+These results come from the stages run one at a time on the build cache.
+`make signoff` as one target from a clean checkout with an empty `build/`
+has not finished yet: a release build of that kind reproduced every
+database byte for byte up to the top's detailed route, and the rest of it,
+the release and the tag are still to come.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +5.5 ps; top +16.2 ps at sign-off | L8, T6 |
-| hold at FF (and SS, TT) | 0 ps | lane +6.9 ps; top -0.455 ps at FF on one scan endpoint (open), +8.4 ps at SS; removal in shift met | L8, T6 |
-| scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.65 ns | L6, T6 |
-| descriptor rate per lane | 1000 permille | 1000 at SKID_DEPTH 1 to 4 | bench `workload`, `make skid-sweep` |
-| descriptor to event latency | 15 cycles | 12 | bench `workload` |
-| top outline | 1.5:1 | 198.9 x 298.4 um (1.500) | T6 |
-| die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,858 um2; top 59,336 um2 | L8, T6 |
-| partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | L8 |
-| top channels | 10 um | 6.48 um between lanes, 8.64 um south | P4 |
-| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L8, T6 |
-| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 0.71% VDD, 0.69% VSS (5.70% and 4.81% before the new grid and lane pins) | L8, T6, T4 |
-| power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 145.3 mW (253.2 mW before) | L8, T6, T4 |
-| hold buffers | under 8% of cell area | lane 2.9%; top 3.15% | L8, T6 |
-| SLVT cells | at most 25% | lane 0.19% (31 cells) in the final netlist; top 0.79% (193 cells) | L8, T6 |
-| off-list instances | none | none in the lane's final netlist; none in the top's | L8, T6 |
-| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L8, T6 |
-| cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 24,428 of its own after routing | L8, T6 |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +5.5 ps; top +16.8 ps at sign-off | L8, T7 | d735961, 48a97c7 |
+| hold at FF (and SS, TT) | 0 ps | lane +6.9 ps; top +2.24 ps at FF, +25.7 ps at SS, +10.8 ps at TT; removal in shift met | L8, T7 | d735961, 48a97c7 |
+| flat timing across the hierarchy | 0 ps | setup +16.82 ps at SS, hold +25.69 ps at SS and +2.24 ps at FF | T7 | 48a97c7 |
+| scan shift at 100 MHz | 10 ns | lane setup +6.89 ns, hold +7.5 ps in shift; top setup +6.65 ns | L6, T7 | e4c637f, 48a97c7 |
+| clock slew at TT | 60 ps | top 49.4 ps (74.0 ps in T6) | T7 | 48a97c7 |
+| descriptor rate per lane | 1000 permille | 1000 at SKID_DEPTH 1 to 4 | bench `workload`, `make skid-sweep` | 48a97c7 |
+| descriptor to event latency | 15 cycles | 12 | bench `workload` | 48a97c7 |
+| top outline | 1.5:1 | 198.9 x 298.4 um (1.500) | T7 | 48a97c7 |
+| die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,858 um2; top 59,336 um2 | L8, T7 | d735961, 48a97c7 |
+| partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | L8 | d735961 |
+| top channels | 10 um | 6.48 um between lanes, 8.64 um south | P4 | 8d240e7 |
+| routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L8, T7 | d735961, 48a97c7 |
+| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 0.71% VDD, 0.69% VSS (5.70% and 4.81% before the new grid and lane pins) | L8, T7, T4 | d735961, 48a97c7, 48144ab |
+| power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 145.3 mW (253.2 mW before) | L8, T7, T4 | d735961, 48a97c7, 48144ab |
+| hold buffers | under 8% of cell area | lane 2.94%; top 3.18% | L8, T7 | d735961, 48a97c7 |
+| SLVT cells | at most 25% | lane 0.19% (31 cells); top 0.79% (193 cells) | L8, T7 | d735961, 48a97c7 |
+| off-list instances | none | none in either final netlist | L8, T7 | d735961, 48a97c7 |
+| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L8, T7 | d735961, 48a97c7 |
+| cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 24,451 of its own after routing | L8, T7 | d735961, 48a97c7 |
+
+The commit of a run is the one that landed its record; the build scripts
+of run L8 changed later only in the ECO's routing rules, and a rerun of the
+lane's round with them gave a byte-identical database.
 Run records are in `runs/` (`runs/index.rst`).
 Figures that rest on the SRAM abstracts are estimates, because the macros
 have typical-only timing views.
@@ -68,9 +75,14 @@ have typical-only timing views.
   pin pieces, so the top's figure spreads a lane's current over the pieces
   where the top's grid is strongest. The drop inside a lane is covered by
   the lane's own sign-off (0.49%), and the two together stay within 3%.
-- The second ECO round at the top puts a delay cell only on endpoints that
-  are short before its reroute, so a fraction of a picosecond of hold can be
-  lost after it (runs T4 and T6).
+- The last ECO round at the top places its delay cells from the second
+  round's extraction and has no pass after its own reroute, because a pass
+  after an extraction would start from rewritten wires. Its margins (3 ps,
+  12 ps on input-port paths) held in run T7 with +2.24 ps left at FF.
+- The three ECO scripts at the top open with the same sequence of view,
+  parasitic and SDC reads. It was left repeated in the last round rather
+  than moved into the shared file, because a change there reruns every ECO
+  round of both levels.
 - `make signoff` has not been run end to end as one target; its parts were
   run one by one.
 
@@ -86,7 +98,7 @@ have typical-only timing views.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | restricted cell list, stage runner and the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review, protocol models |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table, run records and pictures |
 
 ## Tools
@@ -114,8 +126,10 @@ Keep `build/` as a link to a cache folder when working by hand.
     make signoff
 
 It rebuilds both levels from the checkout to GDS, writes the hand-off views
-(`make handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner and
-the SDCs, in `build/handoff/`), runs `signoff run` whole on `tla_lane` and
+(`make handoff`: GDS, the lane's LEF and Liberty per corner, netlists, SPEF
+per corner, the SDCs by mode and the restricted cell list, in
+`build/handoff/`, each read back once in KLayout or OpenROAD), runs
+`signoff run` whole on `tla_lane` and
 then on `tla_top`, and runs the project's own checks on the final netlists
 (`make checks-final`: scan shift through every chain, the four-state reset
 simulation, flat timing at SS and FF with each lane's SPEF, hold buffer and
