@@ -330,7 +330,9 @@ target                work
 ``make ci``           sign-off groups without layout, model tests, self-tests, the lane through global placement,
                       the floorplan check and the early checks
 ``make handoff``      both levels to GDS, the lane's views, and the hand-off with its read-back
-``make signoff``      ``make handoff``, ``signoff run`` on ``tla_lane`` and then ``tla_top``, ``make checks-final``
+``make signoff``      both levels to GDS with ``signoff run`` on ``tla_lane`` beside the top's flow, then
+                      ``signoff run`` on ``tla_top`` beside ``make handoff`` and ``make checks-final``
+``make release``      ``make signoff`` with ``signoff run --release``, where nothing may be open
 ``make checks-final`` scan shift, four-state reset, flat timing at SS and FF, budgets, floorplan and scan targets
 ``make skid-sweep``   the workload at each ``SKID_DEPTH`` from 1 to 4
 ``make model``        the Murphi protocol models

@@ -1,20 +1,24 @@
 # Whole sign-off of both levels and the project's own checks on the final netlists
 
 SIGNOFF_JOBS ?= 8
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR = $(BUILD)/signoff/logs
 
-.PHONY: signoff signoff-lane signoff-top checks-final
+.PHONY: signoff release signoff-lane signoff-top checks-final
 
 # The top's check of its levels reads the lane's run in build/signoff/tla_lane,
-# so the lane runs first and in its default folder.
+# so signoff-top must follow signoff-lane. It does not name it as a
+# prerequisite, because a phony prerequisite would run the lane's whole
+# sign-off a second time.
 signoff-lane: lane-abstract
 	mkdir -p $(SIGNOFF_LOG_DIR)
-	signoff run signoff/tla_lane.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/tla_lane.log
+	signoff run signoff/tla_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_LANE_JOBS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/tla_lane.log
 	tail -n 1 $(SIGNOFF_LOG_DIR)/tla_lane.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-signoff-top: top-finish signoff-lane
+signoff-top: top-finish
 	mkdir -p $(SIGNOFF_LOG_DIR)
-	signoff run signoff/tla_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/tla_top.log
+	signoff run signoff/tla_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/tla_top.log
 	tail -n 1 $(SIGNOFF_LOG_DIR)/tla_top.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 # Final netlists and extracted parasitics, each lane's SPEF read by -path
@@ -26,12 +30,18 @@ checks-final: gds
 	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory check-floorplan-top
 
-# Every step runs to its end, and the target fails if any of them failed.
-# A SIGNOFF OPEN counts as run, since its misses stand in signoff/pending.
-signoff: handoff
-	@status=0; failed=; \
-	for target in signoff-lane signoff-top checks-final; do \
-	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every step ran"; else echo "make signoff failed:$$failed"; fi; \
+# Two phases of two jobs each. The lane's sign-off (4 jobs) runs beside the
+# top's flow (8 threads), and the hand-off reads and the own checks (4
+# threads) beside the top's sign-off. Every step runs to its end (-k), and
+# the target fails if any of them failed. A SIGNOFF OPEN counts as run,
+# since its misses stand in signoff/pending.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-lane gds || { status=1; echo "make signoff: the lane's sign-off or the flow failed"; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top handoff checks-final || { status=1; echo "make signoff: the top's sign-off, the hand-off or the checks failed"; }; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step ran"; fi; \
 	exit $$status
+
+# A release is the same run under the release bars, where nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -134,7 +134,11 @@ then on `tla_top`, and runs the project's own checks on the final netlists
 (`make checks-final`: scan shift through every chain, the four-state reset
 simulation, flat timing at SS and FF with each lane's SPEF, hold buffer and
 SLVT budgets, the restricted list, and the floorplan and scan targets).
+The lane's sign-off runs beside the top's flow, and the hand-off and the
+checks beside the top's sign-off, two jobs at a time.
 It takes hours and runs outside CI.
+`make release` is the same run with `signoff run --release` at both levels,
+where nothing may be open.
 
 ## RTL freeze
 
