@@ -360,4 +360,5 @@ These matter for integration:
 * An ECO round can stop with DRT-1231 at a pin of an untouched net, and the
   retry costs about a full detailed route (1 h 34 min in run T6).
 * ``make signoff`` has not yet been run to its end as one target from an
-  empty ``build/``.
+  empty ``build/``. The release run (B1) has signed off the lane under the
+  release bars and has reached the top's first ECO round.

@@ -275,3 +275,14 @@ A dash means that the stage was not reached.
      - 0
      - 4355
      - :doc:`t7_top_last_eco`
+   * - B1
+     - 2026-12-23
+     - both
+     - release build from an empty folder: lane SIGNOFF PASS under the release bars; top to its first ECO round (stopped)
+     - +5.5 (lane, sign-off); +22.92 (top, detailed route)
+     - 0
+     - +6.9 (lane, sign-off); -0.53 (top, FF, detailed route)
+     - 0
+     - 0
+     - 
+     - :doc:`b1_release_build`

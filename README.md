@@ -23,10 +23,12 @@ Both levels are signed off on the restricted list.
 and the project's own checks pass on the final netlists.
 `signoff/pending` is empty.
 These results come from the stages run one at a time on the build cache.
-`make signoff` as one target from a clean checkout with an empty `build/`
-has not finished yet: a release build of that kind reproduced every
-database byte for byte up to the top's detailed route, and the rest of it,
-the release and the tag are still to come.
+The release run `make release` (run B1, commit c36836c) from a clean
+checkout with an empty `build/` has not finished yet.
+In it `tla_lane` ends `SIGNOFF PASS` under the release bars with the
+figures of L8, and the top reached its first ECO round with the figures of
+T6 at detailed route. The top's ECO rounds, its sign-off, the hand-off,
+the project's checks and the 1.0 tag are still to come.
 
 ## Targets and results
 
@@ -83,8 +85,10 @@ have typical-only timing views.
   parasitic and SDC reads. It was left repeated in the last round rather
   than moved into the shared file, because a change there reruns every ECO
   round of both levels.
-- `make signoff` has not been run end to end as one target; its parts were
-  run one by one.
+- `make signoff` has not been run end to end as one target. A full build
+  takes about nine hours on 8 threads (run B1: the lane about 2 h with its
+  ECO round, the top's detailed route 1 h 43 min), longer than one working
+  session, so the release run goes on from its stage stamps.
 
 ## Layout of the repository
 
