@@ -1,0 +1,67 @@
+# Release 1.1: link stall counters, an ECO on the routed 1.0 top
+# The 1.0 RTL and testbench stay as they are. The change is a patch in
+# eco/stall/ that is applied to a copy here.
+
+STALL_DIR := $(BUILD)/tla_top_stall
+STALL_SRC := $(STALL_DIR)/src
+STALL_PATCHES := $(sort $(wildcard eco/stall/*.patch))
+
+.PHONY: stall-src stall-synth
+
+stall-src: $(STALL_SRC)/patched
+
+$(STALL_SRC)/patched: $(sort $(wildcard rtl/*.sv)) tb/tla_tb.sv $(STALL_PATCHES)
+	rm -rf $(STALL_SRC)
+	mkdir -p $(STALL_SRC)
+	cp -r rtl tb $(STALL_SRC)/
+	for patch in $(STALL_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(STALL_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# The patched top, synthesized by the 1.0 script, is the netlist that the
+# ECO must match
+stall-synth: $(STALL_DIR)/1_synth.v
+
+$(STALL_DIR)/1_synth.v: $(STALL_SRC)/patched flow/synth.tcl flow/kit.tcl $(BUILD)/cells/dont_use.txt
+	mkdir -p $(@D)/logs
+	LEVEL=tla_top BUILD=$(BUILD) RTL_DIR=$(STALL_SRC)/rtl OUT_DIR=$(STALL_DIR) \
+	  yosys -c flow/synth.tcl > $(@D)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(@D)/logs/1_synth.log; exit 1; }
+	tail -11 $(@D)/reports/synth_stat.txt
+
+# Patch of the read multiplexer's output stage, by the same script
+$(STALL_DIR)/read/1_synth.v: $(sort $(wildcard eco/stall/read/*.sv)) flow/synth.tcl flow/kit.tcl $(BUILD)/cells/dont_use.txt
+	mkdir -p $(@D)/logs
+	LEVEL=stall_read_patch BUILD=$(BUILD) RTL_DIR=eco/stall/read OUT_DIR=$(@D) \
+	  yosys -c flow/synth.tcl > $(@D)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(@D)/logs/1_synth.log; exit 1; }
+
+# Logic patch: new registers, their cones and the rewired endpoints, proved
+# against the patched netlist
+STALL_LIBERTY = '$(BUILD)/cells/lib/*_SS_*.lib' '$(BUILD)/cells/lib/fake*.lib' $(ABSTRACT_DIR)/tla_lane_SS.lib
+$(STALL_DIR)/patch.json: eco/stall/cones.py $(BUILD)/tla_top/1_synth.v $(STALL_DIR)/1_synth.v \
+    $(STALL_DIR)/read/1_synth.v $(ABSTRACT_DIR)/tla_lane_SS.lib
+	mkdir -p $(STALL_DIR)/reports $(STALL_DIR)/proofs
+	python3 eco/stall/cones.py --old $(BUILD)/tla_top/1_synth.v --new $(STALL_DIR)/1_synth.v \
+	  --read-patch $(STALL_DIR)/read/1_synth.v --liberty $(STALL_LIBERTY) \
+	  --out $(STALL_DIR)/proofs/patch.json --report $(STALL_DIR)/reports/cones.txt
+	cp $(STALL_DIR)/proofs/patch.json $@
+
+.PHONY: stall-eco stall-finish
+
+stall-eco: top-eco-last $(STALL_DIR)/patch.json
+	$(call stage,$@,$(STALL_DIR),flow/eco_stall.tcl,$(STALL_DIR)/5_6_stall.odb $(STALL_DIR)/5_6_stall.spef \
+	    $(STALL_DIR)/reports/eco_stall_summary.txt $(STALL_DIR)/reports/scan_chains.txt,\
+	  $(KIT) flow/eco_common.tcl $(CELL_LIST) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) \
+	    $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/5_5_eco.spef $(STALL_DIR)/patch.json,\
+	  SDC=$(TOP_SDC) START_ODB=$(TOP_DIR)/5_5_eco.odb START_SPEF=$(TOP_DIR)/5_5_eco.spef \
+	    PATCH=$(STALL_DIR)/patch.json ROUTE_THREADS=$(ROUTE_THREADS) $(TOP_BELOW))
+
+stall-finish: stall-eco lane-finish
+	$(call stage,$@,$(STALL_DIR),flow/finish.tcl,$(STALL_DIR)/6_final.odb $(STALL_DIR)/6_final.def \
+	    $(STALL_DIR)/6_final.v $(STALL_DIR)/6_final.gds $(foreach corner,$(CORNERS),$(STALL_DIR)/6_final_$(corner).spef) \
+	    $(STALL_DIR)/reports/final_summary.txt $(STALL_DIR)/reports/final.png,\
+	  $(KIT) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(ABSTRACT_DIR)/tla_lane.lef $(LANE_DIR)/6_final.gds \
+	    $(STALL_DIR)/5_6_stall.odb,\
+	  SDC=$(TOP_SDC) ECO_ODB=$(STALL_DIR)/5_6_stall.odb $(TOP_BELOW) QT_QPA_PLATFORM=offscreen)
