@@ -2006,6 +2006,131 @@ def pclk_resets():
     return case
 
 
+class Reallocation:
+    """Bearer B and its flow F in the lane of one link. F takes B's epoch after a number of gaps, then B is
+    evicted and comes back as the k-th bearer allocation in the lane after its first one."""
+
+    def __init__(self, case, link, direction, gaps, between, bearer_first):
+        rng = case.rng
+        lane = link
+        self.case = case
+        self.link = link
+        model_lane = case.model.lanes[lane]
+        bearer_set, *others = free_sets(case, link, lane, 0, 1 + between)
+        flow_set = free_sets(case, link, lane, 1, 1)[0]
+        self.bearer = Tunnel(case, link, lane, bearer_set, direction)
+        self.flow = self.bearer.add_flow(flow_set)
+        older = Tunnel(case, link, lane, bearer_set, direction)
+        evicting = Tunnel(case, link, lane, bearer_set, direction)
+
+        def send(tunnel, now, gtp, record=None):
+            flow = self.flow if record else None
+            return case.send(link, packet(tunnel, stamp(rng, now), gtp, flow, record))
+
+        # B and F allocated together, the older tunnel in the other way of B's set
+        if not bearer_first:
+            assert send(older, 1, older.take_gtp()).bearer_state == "new"
+        out = send(self.bearer, 1, self.bearer.take_gtp(), self.flow.segment(1000))
+        assert (out.bearer_state, out.flow_case) == ("new", "new")
+        self.first_epoch = epoch = self.bearer_entry().epoch
+        if bearer_first:
+            assert send(older, 2, older.take_gtp()).bearer_state == "new"
+
+        # Gaps on B, the last of them with F's next segment
+        for number in range(gaps):
+            record = self.flow.segment(1000) if number == gaps - 1 else None
+            out = send(self.bearer, 3, self.bearer.take_gtp(skip=1), record)
+            assert (out.bearer_state, out.raised) == ("gap", m.CLASS_GAP)
+        assert self.flow_entry().epoch == self.bearer_entry().epoch == (epoch + gaps) & m.EPOCH_MASK
+
+        # The older tunnel is used again, so that B is the victim after the allocations in other sets.
+        # B then comes back over the older tunnel.
+        send(older, 4, older.take_gtp())
+        for other in others:
+            assert send(Tunnel(case, link, lane, other, direction), 4, 0).bearer_state == "new"
+        out = send(evicting, 5, evicting.take_gtp())
+        assert out.bearer_state == "new" and not any(entry.valid and entry.tag == self.tag
+                                                     for entry in model_lane.bearers[bearer_set])
+        assert send(self.bearer, 6, self.bearer.take_gtp()).bearer_state == "new"
+
+        self.k = (1 if bearer_first else 0) + between + 2
+        assert self.bearer_entry().epoch == (epoch + self.k * m.ALLOCATION_STEP) & m.EPOCH_MASK
+        self.matched = gaps == self.k * m.ALLOCATION_STEP & m.EPOCH_MASK
+        assert (self.bearer_entry().epoch == self.flow_entry().epoch) == self.matched
+
+    @property
+    def tag(self):
+        return m.bearer_index(self.bearer.teid, self.bearer.dir)[2]
+
+    def bearer_selector(self):
+        _, bearer_set, tag = m.bearer_index(self.bearer.teid, self.bearer.dir)
+        ways = self.case.model.lanes[self.link].bearers[bearer_set]
+        way = next(way for way, entry in enumerate(ways) if entry.valid and entry.tag == tag)
+        return self.link, 0, way, bearer_set
+
+    def flow_selector(self):
+        flow_set, tag = m.flow_index(self.flow.flow_id)
+        ways = self.case.model.lanes[self.link].flows[flow_set]
+        way = next(way for way, entry in enumerate(ways) if entry.valid and entry.tag == tag)
+        return self.link, 1, way, flow_set
+
+    def bearer_entry(self):
+        return m.Bearer.unpack(self.case.model.readout(m.readout_command(*self.bearer_selector())))
+
+    def flow_entry(self):
+        return m.Flow.unpack(self.case.model.readout(m.readout_command(*self.flow_selector())))
+
+    def holes(self):
+        """F's first hole under the new B is radio or core loss only on a match, the second always is."""
+        hole_class = m.CLASS_CORE if self.bearer.dir else m.CLASS_RADIO
+        for lost, expected in ((1, hole_class if self.matched else 0), (2, hole_class)):
+            for _ in range(lost):
+                self.flow.segment(1000, lose=True)
+            desc = packet(self.bearer, stamp(self.case.rng, 6), self.bearer.take_gtp(), self.flow,
+                          self.flow.segment(1000))
+            out = self.case.send(self.link, desc)
+            assert (out.bearer_state, out.flow_case, out.raised) == ("in_order", "hole", expected)
+            assert out.event is None or out.event.size == 1000 * lost
+
+
+def epochs():
+    """Bearers evicted and allocated anew under a live flow, after as many gaps as bring the epochs together.
+
+    With one link in each lane the allocation counter's values are exact, so F's first hole under the new
+    bearer is radio or core loss exactly when gaps = 85k modulo 256."""
+    case = Case("epoch")
+    case.start()
+    case.evt_mode(READY_HIGH)
+
+    def run(plans):
+        since = case.pending()
+        made = [Reallocation(case, link, *plan) for link, plan in plans.items()]
+        case.sync()
+        for item in made:
+            case.epoch_relation(item.bearer_selector(), item.flow_selector())
+        for item in made:
+            item.holes()
+        case.sync()
+        check_idle_state(case)
+        case.readout_all(touched(case, since=since))
+        return made
+
+    # Links 0 to 3, each in its own lane, as (direction, gaps, allocations in other sets, B first). Lanes 0,
+    # 1 and 3 match for k = 2, 4 and 8. Lane 2 falls eight gaps short of 85k for k = 2, because a counter
+    # whose sum has bit 3 held at 0 moves 162 there and would report the quiet hole as radio loss.
+    case.phase(1)
+    run({0: (0, 170, 0, False), 1: (1, 84, 2, False), 2: (0, 162, 0, False), 3: (1, 168, 6, False)})
+
+    # After a clk reset B is the first allocation in its lane and draws epoch 0, matching for k = 3 and 8
+    case.phase(2)
+    case.clk_reset(40)
+    case.wait_ready()
+    case.phase(3)
+    made = run({0: (0, 255, 0, True), 1: (1, 168, 5, True)})
+    assert all(item.first_epoch == 0 for item in made)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "random_1": lambda: random_traffic(1),
@@ -2018,6 +2143,7 @@ BUILDERS = {
     "stall": stalls,
     "clk_reset": clk_resets,
     "pclk_reset": pclk_resets,
+    "epoch": epochs,
 }
 
 
