@@ -48,7 +48,8 @@
       "+test=apb_reset",
       "+test=stall",
       "+test=clk_reset",
-      "+test=pclk_reset"
+      "+test=pclk_reset",
+      "+test=epoch"
     ]
   },
   "spec": "doc/interface.rst",

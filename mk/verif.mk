@@ -46,7 +46,8 @@ VERIF_RUNS := \
 	test=apb_reset \
 	test=stall \
 	test=clk_reset \
-	test=pclk_reset
+	test=pclk_reset \
+	test=epoch
 
 VERIF_PERIOD_NS := 1.111
 VERIF_SKID_DEPTHS := 1 2 3 4
