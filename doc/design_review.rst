@@ -288,7 +288,7 @@ model test or flow run that covers the finding.
      - The allocation counter steps by 85, which is odd, so it still runs
        through all 256 values, and one to eight allocations give offsets of
        83 or more. Changed at closure, after RTL freeze.
-     - ``tests/test_model.py``; ``directed``
+     - ``tests/test_model.py``; ``directed``; ``epoch``
    * - C9
      - Plan and interface disagreed on whether a descriptor that allocates
        a bearer can raise a flow event, which epoch a hitting flow stores,

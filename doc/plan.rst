@@ -780,6 +780,10 @@ model, and has at most twelve runs that take under 40 s together.
    * - resets
      - ``rst_n`` alone and ``presetn`` alone in mid-traffic, each followed
        by an access in the first cycle after release
+   * - epoch
+     - a bearer evicted and allocated anew under a live flow, after as many
+       gaps as bring the two epochs together and after eight fewer, with one
+       link in each lane so that the allocation counter's values are exact
 
 The workload prints ``FIGURE lane_rate_permille``, which is 1000 times the
 accepted descriptors over four times the cycles, counted over at least 4,096
