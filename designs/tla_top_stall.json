@@ -49,7 +49,8 @@
       "+test=apb_reset",
       "+test=stall",
       "+test=clk_reset",
-      "+test=pclk_reset"
+      "+test=pclk_reset",
+      "+test=desc_stall"
     ]
   },
   "spec": "doc/interface.rst",

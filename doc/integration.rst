@@ -93,6 +93,13 @@ lane has done so.
 APB accesses that need ``clk`` complete with ``apb_pslverr`` until
 ``STATUS.ready`` reads 1, so the host polls ``STATUS`` after a reset.
 
+Release 1.1 adds a stall counter for each link, ``DESC_STALL<i>`` at
+0x070 + 4i, which counts the cycles in which ``desc<i>_valid`` is high and
+``desc<i>_ready`` low.
+The counters are cleared by ``rst_n`` alone and count the lanes'
+initialization as well, because ``desc<i>_ready`` is low throughout it.
+In release 1.0 these words are unmapped and answer with ``apb_pslverr``.
+
 ``presetn`` is synchronized on ``pclk``, and a second synchronizer brings it
 onto ``clk``, where it clears the pending APB access.
 Only the APB slave returns to idle.

@@ -590,6 +590,47 @@ address is unmapped, when it writes a read-only register, or when the
      - ``DESC_COUNT<i>``
      - RO
      - descriptors taken at link ``i``, modulo 2^32
+   * - 0x070 + 4i
+     - ``DESC_STALL<i>``
+     - RO
+     - cycles in which link ``i`` stalled, modulo 2^32 (release 1.1, see
+       Link stall counters)
+
+Link stall counters
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``DESC_STALL0`` to ``DESC_STALL3`` at 0x070 to 0x07C
+(words 28 to 31), one for each link.
+``DESC_STALL<i>`` is incremented at every rising edge of ``clk`` at which
+``desc<i>_valid`` is high and ``desc<i>_ready`` is low, modulo 2^32.
+Like ``DESC_COUNT<i>``, it is cleared by ``rst_n``, while ``presetn`` alone
+leaves it counting.
+Counting starts at the first edge at which the ``clk`` domain runs, the
+third rising edge of ``clk`` that finds ``rst_n`` high (see Resets and
+initialization).
+The lanes' initialization is counted as well, because ``desc<i>_ready`` is
+low throughout it.
+For example, if ``desc0_valid`` is high from the release of ``rst_n`` and
+the descriptor is taken at the n-th rising edge that finds ``rst_n`` high,
+``DESC_STALL0`` counts edges 3 to n - 1, which is n - 3 cycles.
+
+The counts trail the ports by up to three ``clk`` cycles, which is less than
+any access takes to reach the ``clk`` domain.
+A read therefore returns the exact count when the link does not stall from
+the setup phase of the access until it completes, so the host reads the
+counts once traffic has stopped.
+A write to ``DESC_STALL<i>`` completes with ``apb_pslverr`` and no effect,
+as for every read-only register, and an access while ``STATUS.ready`` is 0
+completes with ``apb_pslverr``, as for every ``clk`` register.
+
+Release 1.0 does not have these registers.
+Its words 28 to 31 are unmapped, and an access to them completes with
+``apb_pslverr``.
+Nothing else in the map differs between the releases, so a driver written
+for 1.0 works unchanged on 1.1.
+``ID`` reads the same in both, and a driver that needs the counters can
+tell the releases apart by a read of ``DESC_STALL0`` once ``STATUS.ready``
+is 1, which completes with ``apb_pslverr`` only on 1.0.
 
 Resets and initialization
 -------------------------
@@ -601,6 +642,9 @@ initialization after it has finished, no ``desc<i>_ready`` or ``evt_valid``
 is high.
 These registers are reset synchronously from a reset synchronizer that
 asserts asynchronously, so the first edge can come too soon for them.
+The synchronizer releases after two edges, so the ``clk`` reset ends at the
+second rising edge of ``clk`` that finds ``rst_n`` high, and the ``clk``
+domain runs from the third.
 Descriptors and events in flight are lost, the tables are invalidated,
 ``CLASS_EN`` returns to 0xF and every counter to 0.
 Each lane writes an invalid entry to all 128 rows of its macros, which takes

@@ -65,3 +65,8 @@ stall-finish: stall-eco lane-finish
 	  $(KIT) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(ABSTRACT_DIR)/tla_lane.lef $(LANE_DIR)/6_final.gds \
 	    $(STALL_DIR)/5_6_stall.odb,\
 	  SDC=$(TOP_SDC) ECO_ODB=$(STALL_DIR)/5_6_stall.odb $(TOP_BELOW) QT_QPA_PLATFORM=offscreen)
+
+# Release 1.1 bench case, from the reference model
+.PHONY: stall-cases
+stall-cases:
+	python3 eco/stall/gen_stall_cases.py
