@@ -328,3 +328,37 @@ model test or flow run that covers the finding.
      - The bound is stated from the bench, and the statement covers the
        functional inputs only.
      - ``readout``, ``apb_reset``
+   * - E1
+     - Release 1.1 (``DESC_STALL``). The ``pclk`` side decides which
+       accesses need ``clk``, and a read of word 28 would still complete
+       there with ``pslverr``, so the new ``clk`` read words are never
+       reached. An ECO of the ``clk`` side alone fails equivalence on the
+       slave's state and handshake registers.
+     - serious
+     - ``clk_read`` covers words 24 to 31 for reads, writes to them still
+       complete locally with ``pslverr``, and the ECO rewrites this ``pclk``
+       cone with the read multiplexer.
+     - ``desc_stall`` and the 1.0 runs on the patched bench (reads and
+       writes of every word); ``eco/stall/cones.py`` proves the patched
+       netlist's five slave endpoints equal to the resynthesized RTL's;
+       sign-off ``equiv`` of ``tla_top_stall`` (not yet run, see the README)
+   * - E2
+     - Release 1.1. No ``[frozen]`` item names an instance, so with
+       placement kept every removed gate of the rewritten cones fails, and so
+       does a 1.0 cell that legalization moves.
+     - serious
+     - ``[frozen]`` keeps ports, pins, pin order, outline and placement, the
+       removed cells go under ``except`` with their reason, and every 1.0
+       cell is locked while the new cells are legalized.
+     - ``frozen`` of ``tla_top_stall`` with ``cells_removed`` and
+       ``cells_moved`` among its goals (not yet run, see the README)
+   * - E3
+     - Release 1.1. Nearly every flop around the ingress port register and
+       the APB banks sits behind a clock gate, and a stall flop on such a
+       leaf never samples a stall.
+     - serious
+     - ``flow/eco_stall.tcl`` hangs the new flops only on leaves with no
+       clock gate between them and the ``clk`` port (148 such leaves in the
+       1.0 top, 22 of them used).
+     - ``desc_stall`` with ``evt_ready`` held low until every link stalls;
+       gate-level simulation of the ECO netlist (not yet run)
