@@ -4,10 +4,12 @@
 
 ci: ci-signoff model-test ci-selftests ci-flow check-floorplan ci-early
 
-ci-signoff:
+# The release 1.1 top is judged on the patched copy of the RTL and bench
+ci-signoff: stall-src
 	signoff lock
 	signoff run signoff/tla_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_lane
 	signoff run signoff/tla_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top
+	signoff run signoff/tla_top_stall.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_top_stall
 
 ci-selftests: check-floorplan-selftest checks-selftest handoff-selftest
 
