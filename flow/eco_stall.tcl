@@ -69,7 +69,7 @@ proc port_net {name} {
   }
   set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     foreach iterm [[[lindex $loads 0] getInst] getITerms] {
       if {[$iterm isOutputSignal]} { return [$iterm getNet] }
     }
@@ -516,9 +516,12 @@ dict for {bit links} $chains {
 close $handle
 
 # Repair of the new nets
-# Only nets that the change touched may be buffered, and only new cells
-# resized. Every other 1.0 net and cell is held, so that the routed 1.0
-# top stays as it was outside the change.
+# Only nets that the change touched may be buffered. Every other 1.0 net is
+# held, so that the routed 1.0 top stays as it was outside the change. The
+# 1.0 cells cannot be held the same way, because odb then refuses to move
+# their input pins onto a new buffer (ODB-0370). Setup is not repaired,
+# since every new path starts at a flop and ends within the south end of
+# the west region.
 set touched {}
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -529,13 +532,7 @@ foreach inst $new_insts {
 foreach name [concat [dict keys $lost_pin] [dict keys $splice_nets]] {
   dict set touched $name 1
 }
-set held_insts {}
 set held_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new [$inst getName]] || [$inst isDoNotTouch]} continue
-  $inst setDoNotTouch 1
-  lappend held_insts $inst
-}
 foreach net [$block getNets] {
   if {[dict exists $touched [$net getName]] || [$net isDoNotTouch] || [$net isSpecial]} continue
   $net setDoNotTouch 1
@@ -548,9 +545,7 @@ set_dont_use $delay_cells
 repair_design
 unset_dont_use $delay_cells
 set_dont_use [get_lib_cells -quiet $kit_dont_use]
-repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 6
-foreach inst $held_insts { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
 eco_detailed_placement $block $cells_before

@@ -31,6 +31,41 @@ built stage by stage on the build cache; both sign-off record checks found
 all their figures (22 and 23) equal to `runs/signoff.csv`.
 Power and IR figures rest on the SRAM abstracts and are estimates.
 
+## Releases
+
+A release is identified by its commit. The annotated tags of the same names
+are made in the working repository and may not travel with a copy.
+
+| release | commit | release run | content |
+|---|---|---|---|
+| 1.0 | 6d4e62c | B2 (`make release`, 3 h 45 min, SIGNOFF PASS at both levels) | tla_lane and tla_top signed off on the restricted list |
+| 1.1 | not yet | not yet run | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
+
+Release 1.1 is in progress and is not signed off. Its RTL and testbench
+change is `eco/stall/rtl.patch` and `eco/stall/tb.patch`, which
+`make stall-src` applies to a copy in `build/tla_top_stall/src`, because
+`rtl/` and `tb/tla_tb.sv` stay at their 1.0 content so that `make` still
+rebuilds the 1.0 databases. What has been run on it:
+
+- the lane's mutant 95 (bit 3 of `allocation_epoch + ALLOCATION_STEP` stuck
+  at 0), which survived in L8 and B2, is caught by the new 1.0 run `epoch`,
+  a flow whose bearer is evicted and allocated again k times after g gaps
+  (the lane's draw is now 30 of 30 and 20 of 20). The patched bench has no
+  room for `epoch`, since 12 runs is the most that signoff takes;
+- the patched bench passes all 12 runs, and its mutant draw catches every
+  mutant but the two 1.0 survivors 30 and 105 (`signoff run
+  signoff/tla_top_stall.toml --only lock,design,bench,mutants`, also in CI);
+- `eco/stall/cones.py` compares all 14,556 endpoints of the 1.0 and the
+  patched synthesized netlists with z3: 38 endpoints of 1.0 cells change and
+  140 registers are new. Its patch (817 cells, 218 of them the read words'
+  output stage) is proved equal to the patched netlist at every changed
+  endpoint;
+- `make stall-eco` (`flow/eco_stall.tcl`) on the routed 1.0 top is under
+  development. `stall-finish`, the sign-off of `tla_top_stall` beyond lock,
+  design, bench and mutants, the project's own checks on the ECO netlist,
+  its hand-off views and `make signoff` for the ECO have not been run, and
+  `make signoff` does not build the ECO yet.
+
 ## Targets and results
 
 | target | limit | measured | run | commit |
@@ -117,7 +152,9 @@ have typical-only timing views.
 The project needs the installed `signoff` command, which is its sign-off;
 only `SIGNOFF PASS` counts as signed off.
 It also uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator,
-Icarus Verilog, KLayout, Python 3, GNU make, and rumur for `make model`.
+Icarus Verilog, KLayout, Python 3, GNU make, rumur for `make model`,
+GNU patch for the release 1.1 copy, and z3 for the proofs of the 1.1 logic
+patch (`eco/stall/cones.py`).
 The ASAP7 kit and the OpenROAD flow's asap7 platform files are read in place
 from `$FLOW_HOME`.
 
