@@ -297,3 +297,14 @@ A dash means that the stage was not reached.
      - 0
      - 2684 (lane), 4355 (top)
      - :doc:`b2_release_build`
+   * - R1
+     - 2026-12-24
+     - top
+     - release 1.1 ECO on B2's routed top: patch proved, 140 registers and 817 cells placed, detailed routing not finished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r1_stall_eco`
