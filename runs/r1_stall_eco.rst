@@ -29,6 +29,9 @@ which ones change in function:
 The 38 are the 32 bits of the response bank, ``apb_pready``,
 ``apb_pslverr``, two bits of the slave's one-hot state and the enables of
 the slave's request and read data gates, which is the cone that E1 names.
+The proof was seen to fail once on a bad input: with one select input of
+the read patch moved to the other bit, ``cones.py`` stopped with
+``the patch differs from the new netlist at 32 endpoints``.
 A first version that judged changes by random simulation alone missed
 ``apb_pready``, because a read of words 28 to 31 needs eight address bits
 at once, so the proof replaced it. Copying the patched netlist's cone of the

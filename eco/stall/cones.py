@@ -273,15 +273,11 @@ class Netlist:
             return f"pin:{driver[0]}/{driver[1]}"
         return None
 
-    def simulate(self, leaf_value, width):
-        """Value of every net for the given leaf values, as integers of width bits"""
-        mask = (1 << width) - 1
-        values = {}
+    def logic_order(self, nets):
+        """Nets driven by logic in the cones of the given nets, each after its inputs"""
         order = []
         state = {}
-        for net in self.driver:
-            if net in state:
-                continue
+        for net in nets:
             stack = [net]
             while stack:
                 current = stack[-1]
@@ -303,6 +299,13 @@ class Netlist:
                 state[current] = 2
                 order.append(current)
                 stack.pop()
+        return order
+
+    def simulate(self, leaf_value, width):
+        """Value of every net for the given leaf values, as integers of width bits"""
+        mask = (1 << width) - 1
+        values = {}
+        order = self.logic_order(self.driver)
         for net in order:
             name, out_pin = self.driver[net]
             master, connections = self.cells[name]
@@ -321,36 +324,22 @@ class Netlist:
     def prove_terms(self, prover, prefix, nets):
         """Defines the nets and their cones in the prover, and returns their symbols"""
         symbols = {}
-        order = []
-        state = {}
+        for net in self.logic_order(nets):
+            name, out_pin = self.driver[net]
+            master, connections = self.cells[name]
+            inputs = {}
+            for pin, other in connections.items():
+                if self.is_output(master, pin):
+                    continue
+                other = self.find(other)
+                if other not in symbols:
+                    symbols[other] = prover.leaf(self.leaf(other))
+                inputs[pin] = symbols[other]
+            symbols[net] = prover.define(f"{prefix}:{net}", master, out_pin, inputs,
+                                         None if TIE.match(master) else self.compiled(master, out_pin))
         for net in nets:
-            stack = [net]
-            while stack:
-                current = stack[-1]
-                if state.get(current) == 2:
-                    stack.pop()
-                    continue
-                leaf = self.leaf(current)
-                if leaf is not None:
-                    symbols[current] = prover.leaf(leaf)
-                    state[current] = 2
-                    stack.pop()
-                    continue
-                name, _ = self.driver[current]
-                master, connections = self.cells[name]
-                pending = [self.find(n) for pin, n in connections.items()
-                           if not self.is_output(master, pin) and state.get(self.find(n)) != 2]
-                if pending and state.get(current) != 1:
-                    state[current] = 1
-                    stack.extend(pending)
-                    continue
-                name, out_pin = self.driver[current]
-                master, connections = self.cells[name]
-                inputs = {pin: symbols[self.find(n)] for pin, n in connections.items() if not self.is_output(master, pin)}
-                symbols[current] = prover.define(f"{prefix}:{current}", master, out_pin, inputs,
-                                                 None if TIE.match(master) else self.compiled(master, out_pin))
-                state[current] = 2
-                stack.pop()
+            if net not in symbols:
+                symbols[net] = prover.leaf(self.leaf(net))
         return symbols
 
     def compiled(self, master, pin):
