@@ -52,7 +52,8 @@ rebuilds the 1.0 databases. What has been run on it:
   a flow whose bearer is evicted and allocated again k times after g gaps
   (the lane's draw is now 30 of 30 and 20 of 20). The patched bench has no
   room for `epoch`, since 12 runs is the most that signoff takes;
-- the patched bench passes all 12 runs, and its mutant draw catches every
+- the patched bench passes all 12 runs (the five 1.1 cases are phases of the
+  one new run `desc_stall`, and every 1.0 run reads the four counters too), and its mutant draw catches every
   mutant but the two 1.0 survivors 30 and 105 (`signoff run
   signoff/tla_top_stall.toml --only lock,design,bench,mutants`, also in CI);
 - `eco/stall/cones.py` compares all 14,556 endpoints of the 1.0 and the
@@ -60,6 +61,11 @@ rebuilds the 1.0 databases. What has been run on it:
   140 registers are new. Its patch (817 cells, 218 of them the read words'
   output stage) is proved equal to the patched netlist at every changed
   endpoint;
+- hand-made mutants of the changed RTL on scratch copies (not committed):
+  16 of 17 caught. The survivor drops the reset of the stall capture
+  register beside the APB registers, which no functional test can see,
+  because that register is cleared through its input before the counter
+  leaves reset;
 - `make stall-eco` (`flow/eco_stall.tcl`) on the routed 1.0 top is under
   development. `stall-finish`, the sign-off of `tla_top_stall` beyond lock,
   design, bench and mutants, the project's own checks on the ECO netlist,
