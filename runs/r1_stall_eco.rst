@@ -62,6 +62,15 @@ The third got through the logic change, placement, clock and scan:
    max displacement            9.7 u
    delta HPWL                    2 %
 
+The incremental detailed route then stopped on a pin that the ECO did not
+touch, as in runs L8 and T6, and the shared reroute code took the named net's
+wires off and started the route again:
+
+.. code-block:: text
+
+   eco: router stopped, DRT-1231 at u_apb.u_regs.readout_outstanding$_SDFFE_PN0P_/SE (no access point)
+   eco: net net6142 routed again, attempt 2
+
 The eight removed cells are the slave's old decode gates that no other
 endpoint reads. The hold count is on placement estimates over the whole
 top with every untouched 1.0 net held, so most of the 604 are 1.0 paths
