@@ -286,6 +286,75 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# Spreading
+# The averaging alone put about 800 of the new cells within 10 x 20 um
+# beside the APB registers, where the 1.0 cells already fill 50 to 80% of
+# the rows, and the router left over 2,200 markers there after 13 passes
+# (run R1). Open rows lie a few microns to the west. Each new cell therefore
+# goes to the nearest 5 um bin whose rows stay within half full with it,
+# cells with the most 1.0 pins on their nets first, and the legalizer then
+# finds its site within that bin.
+set bin_size [ord::microns_to_dbu 5]
+set bin_fill 0.5
+array set bin_free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bin_y [expr {[$box yMin] / $bin_size}]
+  for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin_size + 1) * $bin_size}]} {
+    set bin_x [expr {$x / $bin_size}]
+    set width [expr {min([$box xMax], ($bin_x + 1) * $bin_size) - $x}]
+    set key $bin_x,$bin_y
+    if {![info exists bin_free($key)]} { set bin_free($key) 0.0 }
+    set bin_free($key) [expr {$bin_free($key) + $bin_fill * $width * [$box dy]}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]
+  if {[info exists bin_free($key)]} {
+    set bin_free($key) [expr {$bin_free($key) - double([$box getDX]) * [$box getDY]}]
+  }
+}
+
+set order {}
+foreach inst $new_insts {
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $spread_nets [$net getName]]} continue
+    foreach other [$net getITerms] {
+      if {![dict exists $is_new [[$other getInst] getName]]} { incr pins }
+    }
+  }
+  lappend order [list $inst $pins]
+}
+foreach entry [lsort -integer -decreasing -index 1 $order] {
+  set inst [lindex $entry 0]
+  set master [$inst getMaster]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  lassign [dict get $place [$inst getName]] x y
+  set best ""
+  foreach key [array names bin_free] {
+    if {$bin_free($key) < $cell_area} continue
+    lassign [split $key ,] bin_x bin_y
+    set distance [expr {abs(($bin_x + 0.5) * $bin_size - $x) + abs(($bin_y + 0.5) * $bin_size - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco_stall: no bin has room for [$inst getName]"
+  }
+  set bin_free($best) [expr {$bin_free($best) - $cell_area}]
+  lassign [split $best ,] bin_x bin_y
+  set x [expr {($bin_x * $bin_size) + ($bin_size - [$master getWidth]) / 2}]
+  set y [expr {($bin_y * $bin_size) + ($bin_size - [$master getHeight]) / 2}]
+  $inst setLocation $x $y
+  dict set place [$inst getName] [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+
 # Free-running clock leaves
 # A leaf is free when no clock gate lies between it and the clk port. Nearly
 # every flop around the port registers and the APB banks sits behind a gate
@@ -550,6 +619,14 @@ foreach net $held_nets { $net setDoNotTouch 0 }
 
 eco_detailed_placement $block $cells_before
 check_placement -verbose
+
+# STALL_STOP=place ends the run here with the placed database and an
+# incremental global route, to judge a placement without the detailed route
+if {[info exists ::env(STALL_STOP)] && $::env(STALL_STOP) eq "place"} {
+  write_db $build/5_6_stall_place.odb
+  global_route -end_incremental -congestion_report_file $reports/stall_congestion.rpt -verbose
+  exit
+}
 
 # Nets that lost a pin are routed again with those of the new cells
 set handle [open $reports/stall_touched.txt w]

@@ -109,13 +109,21 @@ gds: lane-finish top-finish
 # Every view is read back once: the GDS in KLayout, and the LEF, Liberty,
 # netlists, SPEFs and SDCs in one OpenROAD session per level and corner,
 # with the func SDC at SS and TT and the shift SDC at FF. The restricted
-# list is read by the cell check on both hand-off netlists.
+# list is read by the cell check on both hand-off netlists. Release 1.0
+# goes to build/handoff, and release 1.1, the same lane with the ECO's top,
+# to build/handoff_1.1.
 HANDOFF_READS := SS:func TT:func FF:shift
-handoff: gds lane-abstract
+HANDOFF_STALL_DIR = $(BUILD)/handoff_1.1
+.PHONY: handoff-views
+handoff: gds lane-abstract stall-finish
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_DIR=$(TOP_DIR)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_STALL_DIR) HANDOFF_TOP_DIR=$(STALL_DIR)
+
+handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/tla_lane $(HANDOFF_DIR)/tla_top $(HANDOFF_DIR)/cells
 	for level in tla_lane tla_top; do \
-	  dir=$(BUILD)/$$level; \
+	  dir=$$( [ $$level = tla_top ] && echo $(HANDOFF_TOP_DIR) || echo $(LANE_DIR) ); \
 	  cp $$dir/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	  cp $$dir/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	  for corner in $(CORNERS); do cp $$dir/6_final_$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; done; \

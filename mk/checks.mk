@@ -45,10 +45,15 @@ check-scan-tla_top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
 
 # Four-state reset
 
+# XCHECK_RTL names another copy of the RTL, such as the patched one of release 1.1
+XCHECK_LEVELS ?= $(CHECK_LEVELS)
+XCHECK_RTL ?=
+
 check-xprop:
 	@status=0; \
-	for level in $(CHECK_LEVELS); do \
-	  python3 scripts/xcheck_sim.py --level $$level --work $(CHECKS_DIR)/xprop || status=1; \
+	for level in $(XCHECK_LEVELS); do \
+	  python3 scripts/xcheck_sim.py --level $$level $(if $(XCHECK_RTL),--rtl $(XCHECK_RTL)) \
+	    --work $(CHECKS_DIR)/xprop || status=1; \
 	done; \
 	exit $$status
 
@@ -81,7 +86,7 @@ check-budgets-tla_top: $(TOP_CHECK_NETLIST)
 
 # All four on both levels, each run to its end
 
-CHECK_TARGETS := check-scan-tla_lane check-scan-tla_top check-xprop check-flat \
+CHECK_TARGETS ?= check-scan-tla_lane check-scan-tla_top check-xprop check-flat \
 	check-budgets-tla_lane check-budgets-tla_top
 
 checks:

@@ -70,3 +70,36 @@ stall-finish: stall-eco lane-finish
 .PHONY: stall-cases
 stall-cases:
 	python3 eco/stall/gen_stall_cases.py
+
+# Sign-off of the ECO and the project's own checks on its netlist
+# The lane is 1.0's, so only the top's checks run again: scan shift through
+# the spliced chains, the four-state simulation of the patched RTL, flat
+# timing with the lanes, the budgets and the floorplan and scan targets.
+.PHONY: signoff-stall checks-stall
+
+signoff-stall: stall-finish
+	mkdir -p $(SIGNOFF_LOG_DIR)
+	signoff run signoff/tla_top_stall.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/tla_top_stall.log
+	tail -n 1 $(SIGNOFF_LOG_DIR)/tla_top_stall.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+STALL_CHECKS = CHECKS_DIR=$(BUILD)/checks/tla_top_stall \
+	LANE_CHECK_NETLIST=$(LANE_DIR)/6_final.v TOP_CHECK_NETLIST=$(STALL_DIR)/6_final.v \
+	TOP_CHECK_CHAINS=$(STALL_DIR)/reports/scan_chains.txt \
+	XCHECK_LEVELS=tla_top XCHECK_RTL='$(STALL_SRC)/rtl/*.sv' \
+	$(foreach corner,SS FF,TOP_CHECK_SPEF_$(corner)=$(STALL_DIR)/6_final_$(corner).spef \
+	  LANE_CHECK_SPEF_$(corner)=$(LANE_DIR)/6_final_$(corner).spef) \
+	CHECK_TARGETS='check-scan-tla_top check-xprop check-flat check-budgets-tla_top'
+
+checks-stall: stall-finish stall-src
+	$(MAKE) --no-print-directory checks $(STALL_CHECKS)
+	$(check_floorplan) --floorplan $(TOP_DIR)/2_floorplan.odb --placed $(STALL_DIR)/5_6_stall.odb --detailed
+
+# West region of the 1.1 top, with the ECO's cells marked, for its run record
+STALL_PICTURE := runs/img/tla_top_stall_west.png
+.PHONY: stall-picture
+stall-picture: stall-finish
+	ODB=$(STALL_DIR)/6_final.odb START_ODB=$(TOP_DIR)/5_5_eco.odb PICTURE=$(STALL_DIR)/reports/west.png WIDTH=240 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/eco_picture.tcl > $(STALL_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 5 $(STALL_DIR)/logs/picture.log; exit 1; }
+	convert $(STALL_DIR)/reports/west.png -colors 32 $(STALL_PICTURE)
+	test -s $(STALL_PICTURE)

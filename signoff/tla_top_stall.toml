@@ -8,12 +8,17 @@ odb = "build/tla_top_stall/6_final.odb"
 gds = "build/tla_top_stall/6_final.gds"
 
 # The ECO starts from the routed 1.0 top ahead of fill, and only new cells
-# are placed. Removed cells of the two decode cones go under except once the
-# ECO's run names them (build/tla_top_stall/reports/stall_removed.txt).
+# are placed. The eight cells under except are 1.0 gates of the APB
+# slave's clk_read decode (its two gate enables and the next state of its
+# handshake) that drive nothing once the rewritten cone takes those
+# endpoints, and the ECO removes them (its report stall_removed.txt). The
+# read multiplexer keeps its 1.0 gates, since the new words are ORed in at
+# the response bank's D pins.
 [frozen]
 start = "build/tla_top/5_5_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on the routed 1.0 top, whose lanes, pins and placed cells stay where they are"
+except = ["_27538_", "_27539_", "_27589_", "_27619_", "_27621_", "_27647_", "_27650_", "_27652_"]
+reason = "release 1.1 is a functional ECO on the routed 1.0 top, whose lanes, pins and placed cells stay where they are; the excepted cells are 1.0 gates of the slave's clk_read decode that the rewritten cone leaves without a load"
 
 # Size of the change
 # The plan put it at about 140 flops and 400 to 600 cells. The 1.0

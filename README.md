@@ -179,19 +179,23 @@ Keep `build/` as a link to a cache folder when working by hand.
 
     make signoff
 
-It rebuilds both levels from the checkout to GDS, writes the hand-off views
-(`make handoff`: GDS, the lane's LEF and Liberty per corner, netlists, SPEF
-per corner, the SDCs by mode and the restricted cell list, in
-`build/handoff/`, each read back once in KLayout or OpenROAD), runs
-`signoff run` whole on `tla_lane` and
-then on `tla_top`, and runs the project's own checks on the final netlists
-(`make checks-final`: scan shift through every chain, the four-state reset
-simulation, flat timing at SS and FF with each lane's SPEF, hold buffer and
-SLVT budgets, the restricted list, and the floorplan and scan targets).
-The lane's sign-off runs beside the top's flow, and the hand-off and the
-checks beside the top's sign-off, two jobs at a time.
+It rebuilds both levels of 1.0 from the checkout to GDS, and then the
+release 1.1 top by its ECO on the routed 1.0 top (`make stall-finish`).
+It writes the hand-off views (`make handoff`: GDS, the lane's LEF and
+Liberty per corner, netlists, SPEF per corner, the SDCs by mode and the
+restricted cell list, in `build/handoff/` for 1.0 and `build/handoff_1.1/`
+for 1.1, each read back once in KLayout or OpenROAD), runs `signoff run`
+whole on `tla_lane`, `tla_top` and `tla_top_stall`, and runs the project's
+own checks on the final netlists (`make checks-final` for 1.0 and
+`make checks-stall` for the 1.1 top: scan shift through every chain, the
+four-state reset simulation, flat timing at SS and FF with each lane's
+SPEF, hold buffer and SLVT budgets, the restricted list, and the floorplan
+and scan targets).
+The lane's sign-off runs beside the top's flow and the ECO, then the two
+tops' sign-off runs side by side, followed by the hand-off and the checks,
+two jobs at a time.
 It takes hours and runs outside CI.
-`make release` is the same run with `signoff run --release` at both levels,
+`make release` is the same run with `signoff run --release` at every level,
 where nothing may be open.
 The release run is
 
