@@ -300,11 +300,22 @@ A dash means that the stage was not reached.
    * - R1
      - 2026-12-24
      - top
-     - release 1.1 ECO on B2's routed top: patch proved, 140 registers and 817 cells placed, detailed routing not finished
+     - release 1.1 ECO on B2's routed top: patch proved, 140 registers and 817 cells placed; detailed route stopped at about 2,250 markers (cells packed beside the APB registers)
      - 
      - 
      - 
      - 
-     - 
+     - about 2250
      - 
      - :doc:`r1_stall_eco`
+   * - R2
+     - 2026-12-24
+     - top (1.1)
+     - release 1.1 ECO with the new cells spread: routed with 0 markers, SIGNOFF PASS of tla_top_stall (build cache, not a release run)
+     - +15.5 (sign-off)
+     - 0
+     - +1.14 (FF, sign-off)
+     - 0
+     - 0
+     - 4482
+     - :doc:`r2_stall_eco`

@@ -77,6 +77,47 @@ top with every untouched 1.0 net held, so most of the 604 are 1.0 paths
 that the repair was not allowed to change. They are judged again on the
 extraction after routing.
 
+The route that did not converge
+-------------------------------
+
+The run was started again in the next session, and its second attempt at
+the detailed route ran for two hours without an end. The router's output is
+held in memory until it ends (``eco_route_finish`` parses it for DRT-1231),
+so its passes were read from the process's memory. After 13 passes the
+markers stood near 2,250 and fell by about 1% a pass, while the top's 1.0
+ECO rounds had gone from 11,482 to 2 in five:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 10th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2277.
+   Short                0    367     16    140      5     86      2     19      0      3      0      1
+   eolKeepOut           0    360      0    242      0    219      0     62      0     12      0      6
+   [INFO DRT-0195] Start 11th optimization iteration.
+       Completing 80% with 2240 violations.
+
+The run was stopped. ``STALL_STOP=place`` now ends the script after
+legalization with an incremental global route, so that a placement is
+judged in four minutes. It showed the cause: the averaging that gives each
+new cell its first place had put 755 of the 957 new cells within x 30 to
+40 um and y 40 to 60 um, beside the APB registers. In 5 um bins the rows
+there were 95 to 105% full (1.0 cells and new cells together), with up to
+91 points of it new, while rows a few microns to the west stood empty.
+The global router saw no overflow, since it counts tracks and not pin
+access, so the markers are local: shorts and end-of-line spacing on M2 to
+M4 between packed pins.
+
+Spreading the new cells with the global placer, every 1.0 cell fixed, did
+not converge (overflow 0.87 after 381 iterations, because the bins that the
+1.0 cells already fill beyond the target count against it) and left bins
+at 84%. The script now gives each new cell the nearest 5 um bin whose rows
+stay within half full with it, cells with the most 1.0 pins on their nets
+first, and the legalizer places it within that bin. The same bins then
+read at most 68% (new cells at most 55 points), max displacement 5.1 um,
+and the incremental global route again had no overflow. The half-perimeter
+wire of the new and rewired nets grew from 13.8 to 15.8 mm, because cells
+of one counter now fall into different bins.
+
 What was not run
 ----------------
 

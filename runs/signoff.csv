@@ -40,3 +40,24 @@ tla_top,setup_slack_ns,0.016819
 tla_top,synth_cells,21111
 tla_top,timed_endpoints,28699
 tla_top,wire_length_um,304625
+tla_top_stall,bench_after_reset_wait_max,0
+tla_top_stall,bench_cycles,8028
+tla_top_stall,bench_event_latency_cycles,12
+tla_top_stall,bench_lane_rate_permille,1000
+tla_top_stall,bench_rate_window_end_ns,4981
+tla_top_stall,bench_rate_window_start_ns,431
+tla_top_stall,bench_readout_wait_max,5
+tla_top_stall,bench_register_wait_max,4
+tla_top_stall,cell_area_um2,4481.78
+tla_top_stall,core_area_um2,58267.1
+tla_top_stall,die_area_um2,59336.4
+tla_top_stall,excepted_endpoints,258
+tla_top_stall,exceptions,14
+tla_top_stall,hold_slack_ns,0.001141
+tla_top_stall,max_delays_ns,11.111
+tla_top_stall,period_ns,1.111
+tla_top_stall,power_mw,145.441
+tla_top_stall,setup_slack_ns,0.015453
+tla_top_stall,synth_cells,22008
+tla_top_stall,timed_endpoints,29259
+tla_top_stall,wire_length_um,318945

@@ -173,6 +173,20 @@ def output_net(inst):
     return outputs[0].getNet() if outputs else None
 
 
+def from_scan_enable(net):
+    """Whether a net is scan_en, or scan_en through the buffers that repair added."""
+    for _ in range(16):
+        if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not re.match(r"(BUF|HB)", drivers[0].getInst().getMaster().getName()):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
 def trace_chain(block, bit):
     """Scan flops of one chain, traced back from its scan_out port to its scan_in port."""
     port = block.findBTerm(f"scan_out[{bit}]")
@@ -193,7 +207,7 @@ def trace_chain(block, bit):
             net = inst.findITerm("A").getNet()
         elif master.startswith("AND2"):
             inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()
-                      and iterm.getNet() is not None and iterm.getNet().getName() != "scan_en"]
+                      and iterm.getNet() is not None and not from_scan_enable(iterm.getNet())]
             net = inputs[0] if len(inputs) == 1 else None
         else:
             break

@@ -11,7 +11,10 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
   dict set before [$inst getName] 1
 }
 set added {}
+# Fill and decap that the finish stage put in are left out
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} continue
   if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
 }
 puts "eco_picture: [llength $added] cells added"

@@ -39,9 +39,9 @@ are made in the working repository and may not travel with a copy.
 | release | commit | release run | content |
 |---|---|---|---|
 | 1.0 | 6d4e62c | B2 (`make release`, 3 h 45 min, SIGNOFF PASS at both levels) | tla_lane and tla_top signed off on the restricted list |
-| 1.1 | not yet | not yet run | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
+| 1.1 | not yet | not yet run (run R2 on the build cache: SIGNOFF PASS of `tla_top_stall`) | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
 
-Release 1.1 is in progress and is not signed off. Its RTL and testbench
+Release 1.1 is in progress and not released. Its RTL and testbench
 change is `eco/stall/rtl.patch` and `eco/stall/tb.patch`, which
 `make stall-src` applies to a copy in `build/tla_top_stall/src`, because
 `rtl/` and `tb/tla_tb.sv` stay at their 1.0 content so that `make` still
@@ -66,11 +66,23 @@ rebuilds the 1.0 databases. What has been run on it:
   register beside the APB registers, which no functional test can see,
   because that register is cleared through its input before the counter
   leaves reset;
-- `make stall-eco` (`flow/eco_stall.tcl`) on the routed 1.0 top is under
-  development. `stall-finish`, the sign-off of `tla_top_stall` beyond lock,
-  design, bench and mutants, the project's own checks on the ECO netlist,
-  its hand-off views and `make signoff` for the ECO have not been run, and
-  `make signoff` does not build the ECO yet.
+- `make stall-eco` (`flow/eco_stall.tcl`) starts from the routed 1.0 top
+  ahead of fill (`5_5_eco.odb`), adds the 140 registers and 817 cells, spreads
+  them over bins that stay within half full beside the APB registers and the
+  ingress units with every 1.0 cell locked, hangs the new flops on leaves of
+  the free-running clk tree, splices 35 of them into each of the chains
+  `scan_in[19:16]`, repairs and routes incrementally. In run R2 (build
+  cache, commit 79f2196 and the records after it) it routed with 0 markers,
+  and `signoff run signoff/tla_top_stall.toml` gave `SIGNOFF PASS
+  tla_top_stall` (30 checks): setup +15.45 ps at SS, hold +1.14 ps at FF,
+  980 cells added, 8 removed (the frozen table's except list), 0 moved,
+  1,256 nets rerouted. Its figures are in `runs/signoff.csv`. Run R1, its
+  first placement, packed the new cells and its route did not converge;
+- the project's own checks on the ECO netlist (`make checks-stall`) were run
+  in R2 as its record says. The hand-off views of 1.1 and the release run of
+  1.1 (`make release`, which now builds 1.0 and the ECO as one target and
+  signs off all three configurations) have not been run, so 1.1 is not
+  released.
 
 ## Targets and results
 
