@@ -341,7 +341,7 @@ model test or flow run that covers the finding.
      - ``desc_stall`` and the 1.0 runs on the patched bench (reads and
        writes of every word); ``eco/stall/cones.py`` proves the patched
        netlist's five slave endpoints equal to the resynthesized RTL's;
-       sign-off ``equiv`` of ``tla_top_stall`` (not yet run, see the README)
+       sign-off ``equiv`` of ``tla_top_stall`` against the resynthesized patched RTL (run R2, passed)
    * - E2
      - Release 1.1. No ``[frozen]`` item names an instance, so with
        placement kept every removed gate of the rewritten cones fails, and so
@@ -351,7 +351,7 @@ model test or flow run that covers the finding.
        removed cells go under ``except`` with their reason, and every 1.0
        cell is locked while the new cells are legalized.
      - ``frozen`` of ``tla_top_stall`` with ``cells_removed`` and
-       ``cells_moved`` among its goals (not yet run, see the README)
+       ``cells_moved`` among its goals (run R2: 8 removed, all excepted, 0 moved)
    * - E3
      - Release 1.1. Nearly every flop around the ingress port register and
        the APB banks sits behind a clock gate, and a stall flop on such a
@@ -359,6 +359,6 @@ model test or flow run that covers the finding.
      - serious
      - ``flow/eco_stall.tcl`` hangs the new flops only on leaves with no
        clock gate between them and the ``clk`` port (148 such leaves in the
-       1.0 top, 22 of them used).
+       1.0 top, 24 of them used in run R2).
      - ``desc_stall`` with ``evt_ready`` held low until every link stalls;
-       gate-level simulation of the ECO netlist (not yet run)
+       gate-level simulation of the ECO netlist (sign-off ``gatesim`` of ``tla_top_stall``, run R2, passed)

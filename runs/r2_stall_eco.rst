@@ -146,6 +146,36 @@ wire grew by 14.3 mm. The judging run of this placement
 (``STALL_STOP=place``) routed the 1,096 new and touched nets globally to
 19.7 mm, against the share of those nets in 1.0 that was not measured.
 
+Own checks and hand-off
+-----------------------
+
+The project's checks on the ECO netlist and its SPEFs (the targets that
+``make checks-stall`` names, run by their own commands as noted below) and
+the floorplan and scan check on ``5_6_stall.odb``:
+
+.. code-block:: text
+
+   PASS scan shift of tla_top: 21 chains, 22146 flops
+   XCHECK PASS tla_top: 732 clk and 81 pclk samples, no unknown control output (32 descriptors, 4 events)
+   setup SS wns 15.45 tns 0.00 ps
+   hold  SS wns 25.37 tns 0.00 ps
+   setup FF wns 235.75 tns 0.00 ps
+   hold  FF wns 1.14 tns 0.00 ps
+   PASS flat timing at SS
+   PASS flat timing at FF
+   hold buffers       1370      138.87    3.10%  under 8% of area  PASS
+   SLVT cells          190                0.75%  25% of cells      PASS
+   restricted list: PASS build/tla_top_stall/6_final.v: 25426 cell instances of 106 types, all on the list
+   PASS budgets of tla_top
+   tla_top: floorplan and scan targets met
+
+The four-state simulation ran on the patched RTL. The hand-off views of 1.1
+were written to ``build/handoff_1.1`` and read back (``make handoff-views``
+with that folder and the ECO's build folder): the GDS of both levels in
+KLayout, and the netlists, SPEFs and SDCs in OpenROAD at SS and TT in func
+(worst setup 15.45 and 233.09 ps, hold 25.37 and 10.65 ps) and at FF in
+shift (hold 10.97 ps), with both netlists on the restricted list.
+
 Picture
 -------
 
@@ -179,5 +209,5 @@ chains (6,658 flops for 1.0, 6,798 for 1.1). No bad input was run
 against that change.
 
 This run is not the release run of 1.1: ``make release`` from a clean
-checkout, which builds 1.0 and the ECO as one target, has not been run.
-The hand-off views of 1.1 (``build/handoff_1.1``) have not been written.
+checkout, which builds 1.0 and the ECO as one target, has not been run, so
+the new ``make signoff`` and ``make handoff`` targets have not run whole.

@@ -78,10 +78,13 @@ rebuilds the 1.0 databases. What has been run on it:
   980 cells added, 8 removed (the frozen table's except list), 0 moved,
   1,256 nets rerouted. Its figures are in `runs/signoff.csv`. Run R1, its
   first placement, packed the new cells and its route did not converge;
-- the project's own checks on the ECO netlist (`make checks-stall`) were run
-  in R2 as its record says. The hand-off views of 1.1 and the release run of
-  1.1 (`make release`, which now builds 1.0 and the ECO as one target and
-  signs off all three configurations) have not been run, so 1.1 is not
+- in R2 the project's own checks passed on the ECO netlist (scan shift
+  through 21 chains, the four-state simulation of the patched RTL, flat
+  timing with hold +1.14 ps at FF, hold buffers 3.10%, SLVT 0.75%, no
+  off-list cell, the floorplan and scan targets), and the 1.1 hand-off
+  views were written to `build/handoff_1.1` and read back. The release run
+  of 1.1 (`make release`, which now builds 1.0 and the ECO as one target
+  and signs off all three configurations) has not been run, so 1.1 is not
   released.
 
 ## Targets and results
