@@ -205,8 +205,18 @@ trace any chain on a routed database, 1.0's ``5_5_eco.odb`` included,
 because the repair had buffered ``scan_en`` ahead of the scan_out gates
 and the check only knew the port's own net there. It now follows
 ``scan_en`` through buffers, and on both databases it traces all five
-chains (6,658 flops for 1.0, 6,798 for 1.1). No bad input was run
-against that change.
+chains (6,658 flops for 1.0, 6,798 for 1.1). On a copy of
+``5_6_stall.odb`` with the SI pin of ``u_apb.u_regs.desc_count[38]`` cut
+off its net, it failed as it should:
+
+.. code-block:: text
+
+   FAIL  chain 17 is broken 1456 flops before scan_out[17]
+   FAIL  6570 of 6798 scan flops on chains
+   tla_top: 2 floorplan or scan targets missed
+
+That bad input was made by hand and is not among the self-tests in CI,
+since CI builds no routed top.
 
 This run is not the release run of 1.1: ``make release`` from a clean
 checkout, which builds 1.0 and the ECO as one target, has not been run, so
