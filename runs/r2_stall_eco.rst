@@ -195,10 +195,10 @@ What failed, and what was not run
 inputs, so it took the lane's routed database as stale, deleted it and
 started routing the lane again in both makes at once. Both were stopped,
 and the checks and the picture were then run by their own commands on the
-same files. The lane's ``5_2_route.odb`` in the build cache is therefore
-gone, and the next ``make`` on this cache routes the lane again (20 min),
-which B2 showed to give the same database byte for byte. Nothing of 1.0
-that sign-off or the checks read was changed.
+same files. The lane's ``5_2_route.odb`` in the build cache was then
+routed again with ``make lane-route THREADS=8 ROUTE_THREADS=14`` (22 min),
+and came out byte for byte as in B2 (sha256 7c2389d0384f…). Nothing of
+1.0 that sign-off or the checks read was changed.
 
 The floorplan and scan check (``scripts/check_floorplan.py``) could not
 trace any chain on a routed database, 1.0's ``5_5_eco.odb`` included,
