@@ -39,9 +39,12 @@ $(STALL_DIR)/read/1_synth.v: $(sort $(wildcard eco/stall/read/*.sv)) flow/synth.
 
 # Logic patch: new registers, their cones and the rewired endpoints, proved
 # against the patched netlist
+# The lane's view comes from the lane-abstract stage, which has no file rule.
+# From an empty build it is only ordered ahead, and once it exists its date
+# counts too.
 STALL_LIBERTY = '$(BUILD)/cells/lib/*_SS_*.lib' '$(BUILD)/cells/lib/fake*.lib' $(ABSTRACT_DIR)/tla_lane_SS.lib
 $(STALL_DIR)/patch.json: eco/stall/cones.py $(BUILD)/tla_top/1_synth.v $(STALL_DIR)/1_synth.v \
-    $(STALL_DIR)/read/1_synth.v $(ABSTRACT_DIR)/tla_lane_SS.lib
+    $(STALL_DIR)/read/1_synth.v $(wildcard $(ABSTRACT_DIR)/tla_lane_SS.lib) | lane-abstract
 	mkdir -p $(STALL_DIR)/reports $(STALL_DIR)/proofs
 	python3 eco/stall/cones.py --old $(BUILD)/tla_top/1_synth.v --new $(STALL_DIR)/1_synth.v \
 	  --read-patch $(STALL_DIR)/read/1_synth.v --liberty $(STALL_LIBERTY) \
