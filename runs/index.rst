@@ -319,3 +319,14 @@ A dash means that the stage was not reached.
      - 0
      - 4482
      - :doc:`r2_stall_eco`
+   * - B3
+     - 2026-12-25
+     - both and 1.1
+     - first release run of 1.1 (commit 5c20db4) from an empty folder: SIGNOFF PASS of tla_lane, tla_top and tla_top_stall under the release bars, hand-off and checks pass, but make stopped the ECO in its first phase on a missing rule (fixed in 38631c1), so it is no release
+     - +5.5 (lane); +16.8 (1.0 top); +15.5 (1.1 top), all sign-off
+     - 0
+     - +6.9 (lane); +2.24 (1.0 top, FF); +1.14 (1.1 top, FF), all sign-off
+     - 0
+     - 0
+     - 2684 (lane), 4355 (1.0 top), 4482 (1.1 top)
+     - :doc:`b3_release_build`

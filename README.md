@@ -39,7 +39,7 @@ are made in the working repository and may not travel with a copy.
 | release | commit | release run | content |
 |---|---|---|---|
 | 1.0 | 6d4e62c | B2 (`make release`, 3 h 45 min, SIGNOFF PASS at both levels) | tla_lane and tla_top signed off on the restricted list |
-| 1.1 | not yet | not yet run (run R2 on the build cache: SIGNOFF PASS of `tla_top_stall`) | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
+| 1.1 | not yet | not yet released: B3 (`make release` on 5c20db4) stopped on a missing make rule, fixed in 38631c1, which has not yet run whole | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
 
 Release 1.1 is in progress and not released. Its RTL and testbench
 change is `eco/stall/rtl.patch` and `eco/stall/tb.patch`, which
@@ -82,10 +82,18 @@ rebuilds the 1.0 databases. What has been run on it:
   through 21 chains, the four-state simulation of the patched RTL, flat
   timing with hold +1.14 ps at FF, hold buffers 3.10%, SLVT 0.75%, no
   off-list cell, the floorplan and scan targets), and the 1.1 hand-off
-  views were written to `build/handoff_1.1` and read back. The release run
-  of 1.1 (`make release`, which now builds 1.0 and the ECO as one target
-  and signs off all three configurations) has not been run, so 1.1 is not
-  released.
+  views were written to `build/handoff_1.1` and read back;
+- B3, the first release run of 1.1 (`make release THREADS=8
+  ROUTE_THREADS=14` in a fresh clone of 5c20db4 with an empty `build/`,
+  4 h 45 min), gave `SIGNOFF PASS` for `tla_lane`, `tla_top` and
+  `tla_top_stall` under the release bars, with all three record checks
+  equal to `runs/signoff.csv`, the hand-off of both releases read back and
+  the own checks passing on both tops. Every database came out byte for
+  byte as in B2 and R2. But make found no rule for the lane's view that
+  the ECO's logic patch named, gave up on the ECO in the run's first phase
+  and built it only in the second, so the target failed and B3 is no
+  release. Commit 38631c1 orders the view ahead of the patch. A release
+  run of that commit has not been made, so 1.1 is not released or tagged.
 
 ## Targets and results
 
