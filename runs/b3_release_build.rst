@@ -39,8 +39,13 @@ The fix (commit 38631c1) orders ``lane-abstract`` ahead of the patch as an
 order-only prerequisite, and names the view as a file prerequisite only
 once it exists. ``make -n stall-finish`` in a fresh clone with an empty
 build stopped with the message above before the fix and ran through after
-it. The fixed target has not yet run whole, and the release run of 1.1 is
-to be made again from a clean checkout of that commit.
+it. In a fresh clone of the fix on a copy of this run's build folder, with
+the lane's views and the patch deleted, ``make
+build/tla_top_stall/patch.json`` wrote the three views again (equal to
+B2's) and then the patch (equal to this run's) in 2 min 40 s, and a second
+make kept them all. The fixed ``make release`` has not yet run whole, and
+the release run of 1.1 is to be made again from a clean checkout of that
+commit.
 
 Every database the same as before
 ---------------------------------
