@@ -330,3 +330,14 @@ A dash means that the stage was not reached.
      - 0
      - 2684 (lane), 4355 (1.0 top), 4482 (1.1 top)
      - :doc:`b3_release_build`
+   * - B4
+     - 2026-12-25
+     - both and 1.1
+     - release run of 1.1 (commit 8793ff4) from an empty folder, 4 h 12 min as one target: SIGNOFF PASS of tla_lane, tla_top and tla_top_stall under the release bars, records equal, hand-off and own checks pass; release 1.1
+     - +5.5 (lane); +16.8 (1.0 top); +15.5 (1.1 top), all sign-off
+     - 0
+     - +6.9 (lane); +2.24 (1.0 top, FF); +1.14 (1.1 top, FF), all sign-off
+     - 0
+     - 0
+     - 2684 (lane), 4355 (1.0 top), 4482 (1.1 top)
+     - :doc:`b4_release_build`

@@ -17,7 +17,8 @@ in one column, the ingress units (cyan) and crossbars (magenta) in the west
 dispatch region, and the record merge (dark green), the event buffer (red)
 and its two macros (yellow) in the east region.
 
-Both levels are signed off on the restricted list.
+Both levels are signed off on the restricted list, and so is the 1.1 top.
+Release 1.1 is tag `1.1` on commit 8793ff4 (release run B4, below).
 Release 1.0 is tag `1.0` on commit 6d4e62c.
 Its release run B2, `make release THREADS=8 ROUTE_THREADS=14` as one target
 in a fresh clone with an empty `build/`, built both levels from the RTL to
@@ -39,9 +40,9 @@ are made in the working repository and may not travel with a copy.
 | release | commit | release run | content |
 |---|---|---|---|
 | 1.0 | 6d4e62c | B2 (`make release`, 3 h 45 min, SIGNOFF PASS at both levels) | tla_lane and tla_top signed off on the restricted list |
-| 1.1 | not yet | not yet released: B3 (`make release` on 5c20db4) stopped on a missing make rule, fixed in 38631c1, which has not yet run whole | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
+| 1.1 | 8793ff4 | B4 (`make release`, 4 h 12 min, SIGNOFF PASS of tla_lane, tla_top and tla_top_stall) | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
 
-Release 1.1 is in progress and not released. Its RTL and testbench
+Release 1.1 adds the link stall counters. Its RTL and testbench
 change is `eco/stall/rtl.patch` and `eco/stall/tb.patch`, which
 `make stall-src` applies to a copy in `build/tla_top_stall/src`, because
 `rtl/` and `tb/tla_tb.sv` stay at their 1.0 content so that `make` still
@@ -92,18 +93,25 @@ rebuilds the 1.0 databases. What has been run on it:
   byte as in B2 and R2. But make found no rule for the lane's view that
   the ECO's logic patch named, gave up on the ECO in the run's first phase
   and built it only in the second, so the target failed and B3 is no
-  release. Commit 38631c1 orders the view ahead of the patch. A release
-  run of that commit has not been made, so 1.1 is not released or tagged.
+  release. Commit 38631c1 orders the view ahead of the patch;
+- B4, the release run of 1.1 (`make release THREADS=8 ROUTE_THREADS=14`
+  in a fresh clone of 8793ff4 with an empty `build/`, 4 h 12 min), ran as
+  one target and ended `make signoff: every step ran`. It gave `SIGNOFF
+  PASS` for `tla_lane` (29 checks), `tla_top` (30) and `tla_top_stall` (31)
+  under the release bars, all three record checks equal to
+  `runs/signoff.csv`, the hand-off of both releases read back and the own
+  checks passing on both tops, with every database as in B3. Commit 8793ff4
+  is release 1.1.
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +5.5 ps; top +16.8 ps at sign-off | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
-| hold at FF (and SS, TT) | 0 ps | lane +6.9 ps; top +2.24 ps at FF, +25.7 ps at SS, +10.8 ps at TT; removal in shift met | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
-| flat timing across the hierarchy | 0 ps | setup +16.82 ps at SS, hold +25.69 ps at SS and +2.24 ps at FF | T7, B2 | 48a97c7, 6d4e62c |
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | lane signed-off setup slack +5.5 ps; top +16.8 ps at sign-off; 1.1 top +15.5 ps | L8, T7, B2, B4 | d735961, 48a97c7, 6d4e62c, 8793ff4 |
+| hold at FF (and SS, TT) | 0 ps | lane +6.9 ps; top +2.24 ps at FF, +25.7 ps at SS, +10.8 ps at TT; 1.1 top +1.14 ps at FF, +25.4 ps at SS, +10.65 ps at TT; removal in shift met | L8, T7, B2, B4 | d735961, 48a97c7, 6d4e62c, 8793ff4 |
+| flat timing across the hierarchy | 0 ps | setup +16.82 ps at SS, hold +25.69 ps at SS and +2.24 ps at FF; 1.1 top setup +15.45 ps at SS, hold +1.14 ps at FF | T7, B2, B4 | 48a97c7, 6d4e62c, 8793ff4 |
 | scan shift at 100 MHz | 10 ns | lane setup +6.84 ns, hold +6.9 ps in shift (+6.89 ns and +7.5 ps in L6); top setup +6.65 ns | B2, L6, T7 | 6d4e62c, e4c637f, 48a97c7 |
-| clock slew at TT | 60 ps | top 49.4 ps (74.0 ps in T6) | T7, B2 | 48a97c7, 6d4e62c |
+| clock slew at TT | 60 ps | top 49.4 ps (74.0 ps in T6); 1.1 top 52.9 ps | T7, B2, B4 | 48a97c7, 6d4e62c, 8793ff4 |
 | descriptor rate per lane | 1000 permille | 1000 at SKID_DEPTH 1 to 4 | bench `workload`, `make skid-sweep` | 48a97c7 |
 | descriptor to event latency | 15 cycles | 12 | bench `workload` | 48a97c7 |
 | top outline | 1.5:1 | 198.9 x 298.4 um (1.500) | T7, B2 | 48a97c7, 6d4e62c |
@@ -111,18 +119,21 @@ rebuilds the 1.0 databases. What has been run on it:
 | partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | L8 | d735961 |
 | top channels | 10 um | 6.48 um between lanes, 8.64 um south | P4 | 8d240e7 |
 | routing layers | lane M6, top M7, power M8 and M9 | lane within M6, top within M7 (sign-off routing check) | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
-| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 0.71% VDD, 0.69% VSS (5.70% and 4.81% before the new grid and lane pins) | L8, T7, T4, B2 | d735961, 48a97c7, 48144ab, 6d4e62c |
-| power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 145.3 mW (253.2 mW before) | L8, T7, T4, B2 | d735961, 48a97c7, 48144ab, 6d4e62c |
-| hold buffers | under 8% of cell area | lane 2.94%; top 3.18% | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
-| SLVT cells | at most 25% | lane 0.19% (31 cells); top 0.79% (193 cells) | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
-| off-list instances | none | none in either final netlist | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
-| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
-| cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 24,451 of its own after routing | L8, T7, B2 | d735961, 48a97c7, 6d4e62c |
+| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.49% VDD, 0.48% VSS; top 0.71% VDD, 0.69% VSS (5.70% and 4.81% before the new grid and lane pins); 1.1 top 0.70% at the worse rail | L8, T7, T4, B2, B4 | d735961, 48a97c7, 48144ab, 6d4e62c, 8793ff4 |
+| power in the workload (estimate) | none | lane 32.5 mW (58.6 mW before the macro clock gates); top 145.3 mW (253.2 mW before); 1.1 top 145.4 mW | L8, T7, T4, B2, B4 | d735961, 48a97c7, 48144ab, 6d4e62c, 8793ff4 |
+| hold buffers | under 8% of cell area | lane 2.94%; top 3.18%; 1.1 top 3.10% | L8, T7, B2, B4 | d735961, 48a97c7, 6d4e62c, 8793ff4 |
+| SLVT cells | at most 25% | lane 0.19% (31 cells); top 0.79% (193 cells); 1.1 top 0.75% (190 cells) | L8, T7, B2, B4 | d735961, 48a97c7, 6d4e62c, 8793ff4 |
+| off-list instances | none | none in any final netlist, 1.1 included | L8, T7, B2, B4 | d735961, 48a97c7, 6d4e62c, 8793ff4 |
+| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass; 1.1 top: pass | L8, T7, B2, B4 | d735961, 48a97c7, 6d4e62c, 8793ff4 |
+| cells | lane 40,000, top 32,000 | lane 16,635 after routing; top 24,451 of its own after routing; 1.1 top 980 added and 8 removed by the ECO | L8, T7, B2, B4 | d735961, 48a97c7, 6d4e62c, 8793ff4 |
 
-B2 is the release run of 1.0 (tag `1.0`, commit 6d4e62c), and every
-figure in a row that names it was read from that run's sign-off reports or
-the project's checks in it.
-The commit of a run is the one that landed its record; the build scripts
+B2 is the release run of 1.0 (tag `1.0`, commit 6d4e62c) and B4 that of
+1.1 (tag `1.1`, commit 8793ff4). Every figure in a row that names one of
+them was read from that run's sign-off reports or the project's checks in
+it, and B4 gave every 1.0 figure of B2 again. The 1.1 figures name the
+`tla_top_stall` top; its lanes are the 1.0 lanes.
+The commit of a release run is the release commit that it built, and that
+of any other run the one that landed its record; the build scripts
 of run L8 changed later only in the ECO's routing rules, and a rerun of the
 lane's round with them gave a byte-identical database.
 Run records are in `runs/` (`runs/index.rst`).
