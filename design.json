@@ -50,7 +50,7 @@
       "+test=stall",
       "+test=clk_reset",
       "+test=pclk_reset",
-      "+test=epoch"
+      "+test=desc_stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,7 +47,7 @@ VERIF_RUNS := \
 	test=stall \
 	test=clk_reset \
 	test=pclk_reset \
-	test=epoch
+	test=desc_stall
 
 VERIF_PERIOD_NS := 1.111
 VERIF_SKID_DEPTHS := 1 2 3 4
@@ -61,6 +61,7 @@ comma := ,
 
 vectors:
 	python3 model/gen_cases.py
+	python3 model/gen_stall_cases.py
 
 model-test:
 	python3 -m unittest discover -s tests -p 'test_model.py'

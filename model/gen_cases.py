@@ -6,6 +6,7 @@ import copy
 import os
 import random
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -66,6 +67,8 @@ NO_FIRST_ACCESS = 16
 SHORT_PULSE = 32
 AFTER_REQUEST = 64
 SETTLE = 128
+HOLD_OFFERS = 256
+AT_COMPLETION = 512
 
 # Readout flags
 READ_BACK_COMMAND = 1
@@ -134,6 +137,7 @@ class Case:
         self.used_flows = set()
         self.timed = False
         self.barriers = []
+        self.bursting = {}
         self.budget = 20000
         self.summary = {"events": 0}
 
@@ -184,6 +188,7 @@ class Case:
             self.claim((lane, 1, m.flow_index(desc.flow_id)[0]), link)
         desc.pack()
         out = self.model.process(desc)
+        assert not (out.flow_case == "restart" and out.bearer_state == "gap"), (self.name, link)
         self.follow_epochs(desc, out, link)
         self.quiescent = False
         index = len(self.links[link])
@@ -214,7 +219,7 @@ class Case:
         flow_key = (lane, out.flow_set, out.flow_way)
         if out.bearer_state == "in_order" and out.flow_case == "hole":
             self.epoch_decisions.append((self.flow_origin[flow_key], bearer, f"hole on flow {desc.flow_id:#x}"))
-        if out.flow_case in ("new", "in_order", "hole", "overlap"):
+        if out.flow_case in ("new", "restart", "in_order", "hole", "overlap"):
             self.flow_origin[flow_key] = bearer
 
     def order_free(self, desc):
@@ -237,6 +242,16 @@ class Case:
         if self.order_free(desc):
             desc.gtp_s = 0
             desc.gtp_seq = 0
+        return desc
+
+    def without_restart_gap(self, desc):
+        """A SYN that would restart its flow and report a gap goes without a GTP-U number, because whether
+        the restart also suppresses the gap's event is not settled."""
+        if desc.tcp_valid and desc.tcp_flags & m.SYN:
+            out = self.peek(desc)
+            if out.flow_case == "restart" and out.bearer_state == "gap":
+                desc.gtp_s = 0
+                desc.gtp_seq = 0
         return desc
 
     def close_window(self):
@@ -363,17 +378,37 @@ class Case:
         self.command(OP_WAIT_READY)
         self.budget += 3000
 
-    def clk_reset(self, low_cycles, flags=0, address=m.REG_DESC_COUNT, data=0):
-        self.command(OP_CLK_RESET, a=low_cycles, b=flags, c=address, d=data)
+    def clk_reset(self, low_cycles, flags=0, address=m.REG_DESC_COUNT, data=0, fall_ps=0):
+        """rst_n falls fall_ps after a rising edge of clk, or 0.3 ns after a falling edge when 0.
+
+        With HOLD_OFFERS the links that run a burst keep offering through the reset, and the word on each
+        port at the fall is taken first after the initialization. Only a one-word template says which word
+        that is. Returns the descriptors so held."""
+        self.command(OP_CLK_RESET, a=low_cycles, b=flags, c=address, d=data, e=fall_ps)
+        held = []
+        if flags & HOLD_OFFERS:
+            for link, descs in sorted(self.bursting.items()):
+                assert len(descs) == 1, (self.name, link)
+                held.append((link, descs[0]))
+        self.bursting = {}
         self.close_window()
         self.bearer_incarnation = {}
         self.flow_origin = {}
         self.quiescent = False
-        self.barriers.append((self.pending(), "reset", None))
+        self.barriers.append((self.pending(), "reset", held))
         self.model.reset()
         self.resets += 1
         self.owner = {}
+        for link, desc in held:
+            lane, bearer_set, _ = m.bearer_index(desc.teid, desc.dir)
+            self.claim((lane, 0, bearer_set), link)
+            if desc.tcp_valid:
+                self.claim((lane, 1, m.flow_index(desc.flow_id)[0]), link)
+            out = self.model.process(desc)
+            self.follow_epochs(desc, out, link)
+            assert out.event is None, self.name
         self.budget += low_cycles + 3000
+        return held
 
     def pclk_reset(self, low_pclk, delay, flags=0, address=0, data=0):
         self.command(OP_PCLK_RESET, a=low_pclk, b=delay, c=flags, d=address, e=data)
@@ -445,11 +480,14 @@ class Case:
                 self.summary["events"] += passes * sum(event is not None for _, event in
                                                        self.templates[link][starts[link]:])
                 self.burst_total += count
+            else:
+                self.bursting[link] = descs
         self.budget += 2 * count
 
     def stop_bursts(self, links=range(m.LANES)):
         for link in links:
             self.command(OP_BURST_STOP, select=link)
+            self.bursting.pop(link, None)
 
     def start(self):
         self.wait_ready()
@@ -471,6 +509,8 @@ class Case:
                 model.class_en = value
             elif kind == "reset":
                 model.reset()
+                for _, desc in value:
+                    model.process(desc)
         for link in range(m.LANES):
             assert events[link] == [(event, index) for event, index, _, _ in self.events[link]], (self.name, link)
         assert tables(model) == tables(self.model), self.name
@@ -628,8 +668,6 @@ def packet(tunnel, time, gtp=None, flow=None, record=None, ack=None, flags=None,
         desc.tcp_len = length
         desc.tcp_flags = record_flags if flags is None else flags
         desc.tcp_ack = flow.ack if ack is None else ack
-        # ACK is only left out of a SYN, so that duplicate acknowledgements stay unambiguous
-        assert desc.tcp_flags & (m.ACK | m.SYN)
     return desc
 
 
@@ -770,14 +808,15 @@ def wild_packet(case, tunnel, time, rng):
         flow.next_seq = rng.getrandbits(32)
         record = flow.segment(0, flags=m.SYN | (m.ACK if rng.random() < 0.5 else 0))
     elif r < 0.91:
-        record = (flow.next_seq, 0, m.ACK | m.RST)
+        record = (flow.next_seq, 0, rng.choice((m.ACK | m.RST, m.RST)))
     elif r < 0.95:
         record = (rng.choice((flow.next_seq, (flow.next_seq - 1) & m.MASK32)), 0,
                   rng.choice((m.ACK, m.ACK | m.FIN)))
     else:
         record = ((flow.next_seq + rng.randint(-3000, 3000)) & m.MASK32, rng.randint(0, 1460),
-                  m.ACK | rng.getrandbits(3) << 5)
-    return case.defined_order(packet(tunnel, time, gtp, flow, record, ack=ack, reserved=reserved))
+                  rng.choice((m.ACK, m.ACK, 0)) | rng.getrandbits(3) << 5)
+    desc = packet(tunnel, time, gtp, flow, record, ack=ack, reserved=reserved)
+    return case.without_restart_gap(case.defined_order(desc))
 
 
 def setup_tunnels(case, link, lane, count, bearer_sets, flow_sets, flows_per_tunnel, gtp_s_share=1.0):
@@ -1156,7 +1195,8 @@ def neighbours(case, link, lane, clock):
 
 
 def directed():
-    """The review's cases and the special cases of the processing rules, then the APB map."""
+    """The APB map, the review's cases and the special cases of the processing rules, then bearers
+    allocated anew under live flows."""
     case = Case("directed")
     rng = case.rng
     case.start()
@@ -1289,14 +1329,15 @@ def directed():
         allocate(link, lane, allocations_to(case.model.lanes[lane], epoch), spare)
         comes_round[link] = made, gtp + 2
 
-    # SYN, SYN-ACK, data, FIN and the last ACK, each in order only when SYN and FIN count one
+    # SYN, SYN-ACK, data, FIN and the last ACK, each in order only when SYN and FIN count one. The SYN-ACK
+    # starts the flow again.
     handshake = tunnel(0, 1, direction=1, flows=1)
     start = rng.getrandbits(32)
     segments = ((0, 0, m.SYN), (1, 0, m.SYN | m.ACK), (2, 500, m.ACK | m.PSH), (502, 0, m.ACK | m.FIN),
                 (503, 0, m.ACK))
     for number, (offset, length, flags) in enumerate(segments):
         out = send(0, handshake, 7 + number, 0, (start + offset) & m.MASK32, length, flags=flags, ack=77)
-        quiet(out, "new" if number == 0 else "in_order")
+        quiet(out, ("new", "restart", "in_order", "in_order", "in_order")[number])
 
     # The first hole under the new bearer only moves F on, the second is radio loss
     quiet(send(0, bearer_new, 51, 0, 2000, 1000, time=stamp(rng, 4)), "hole")
@@ -1442,7 +1483,7 @@ def directed():
     for lane in range(m.LANES):
         t = tunnel(3, lane, direction=lane & 1, tag=0x3FFFFF - lane)
         send(3, t, 0x8000, 0, 0x7FFFFFFF, 0xFFFF, time=0xFFFFFFFF)
-        send(3, t, 0x8002, 0, 0x7FFFFFFF, 0xFFFF, flags=m.ACK | m.SYN | m.FIN, time=0x000003FF)
+        send(3, t, 0x8002, 0, 0x7FFFFFFF, 0xFFFF, flags=0xFF ^ m.SYN, time=0x000003FF)
         send(3, t, 0x8003, 0, 0x7FFFFFFF, 0xFFFF, flags=m.ACK | m.SYN | m.FIN, time=0x12345678)
         send(3, t, 0x8004, 1, 0xFFFFFFFF, 0, flags=m.ACK)
         send(3, t, 0x8005, 1, 0x0000FFFE, 0, flags=m.ACK)
@@ -1506,6 +1547,77 @@ def directed():
                 assert out.event.size == min(size, 0xFFFF)
     finish(since)
     check_idle_state(case)
+
+    # Acknowledgements and SYN restarts, each link in its own lane
+    case.phase(9)
+    since = case.pending()
+
+    def flow_state(made, flow):
+        return m.Flow.unpack(case.model.readout(m.readout_command(*flow_entry(made, flow))))
+
+    # F first seen at its SYN without ACK. Its first acknowledgement lies behind 0 in the 2^31 window and
+    # is taken all the same, and the last two pure ACKs repeat the highest one.
+    t = tunnel(0, 0, direction=0, flows=1)
+    exchange = ((0x10000000, 0, m.SYN, 0), (0x10000001, 0, m.ACK, 0x9ABC0000),
+                (0x10000001, 500, m.ACK | m.PSH, 0x9ABC0000), (0x100001F5, 500, m.ACK | m.PSH, 0x9ABC03E8),
+                (0x100003E9, 0, m.ACK, 0x9ABC03E8), (0x100003E9, 0, m.ACK, 0x9ABC03E8))
+    for number, (seq, length, flags, ack) in enumerate(exchange):
+        out = send(0, t, 100 + number, 0, seq, length, flags=flags, ack=ack)
+        quiet(out, "new" if number == 0 else "in_order")
+    entry = flow_state(t, 0)
+    assert (entry.high_ack, entry.dupack_count) == (0x9ABC03E8, 2)
+
+    # A RST without ACK right after the SYN is no duplicate acknowledgement
+    t = tunnel(0, 0, direction=0, flows=1)
+    quiet(send(0, t, 200, 0, 0x20000000, flags=m.SYN), "new")
+    quiet(send(0, t, 201, 0, 0x20000001, flags=m.RST), "in_order")
+    assert flow_state(t, 0).dupack_count == 0
+
+    # A new connection on the flow id after the old one's FIN. Without the restart the downlink flow would
+    # take the new segments for retransmits and the uplink flow its SYN for a hole of 65,535.
+    for link, direction, old_start, new_start, count in ((1, 1, 0x80000000, 0x40000000, 6),
+                                                         (2, 0, 0x10000000, 0x30000000, 4)):
+        t = tunnel(link, link, direction=direction, flows=1)
+        gtp = 300
+        quiet(send(link, t, gtp, 0, old_start, flags=m.SYN), "new")
+        for number in range(4):
+            gtp += 1
+            quiet(send(link, t, gtp, 0, old_start + 1 + 1000 * number, 1000, ack=0x5000))
+        quiet(send(link, t, gtp + 1, 0, old_start + 4001, flags=m.ACK | m.FIN, ack=0x5000))
+        assert flow_state(t, 0).next_seq == old_start + 4002
+        quiet(send(link, t, gtp + 2, 0, new_start, flags=m.SYN), "restart")
+        for number in range(count):
+            quiet(send(link, t, gtp + 3 + number, 0, new_start + 1 + 1000 * number, 1000, ack=0x6000))
+        entry = flow_state(t, 0)
+        assert entry == replace(entry, next_seq=new_start + 1 + 1000 * count, hole_lo=0, hole_count=0,
+                                high_ack=0x6000, hole_len=0, retx_count=0, dupack_count=0)
+
+    # A retransmitted SYN and SYN-ACK leave their flows as they were, and the SYN-ACK once more behind
+    # the bearer only moves age. The SYN's acknowledgement field is not read.
+    t = tunnel(3, 3, direction=0)
+    client, server = 0x70000000, 0x0FFFFFFF
+    quiet(send(3, t, 400, 0, client, flags=m.SYN, ack=0x13572468), "new")
+    first = flow_state(t, 0)
+    quiet(send(3, t, 401, 0, client, flags=m.SYN, ack=0x13572468), "restart")
+    entry = flow_state(t, 0)
+    assert first.high_ack == 0 and entry == replace(first, age=entry.age)
+    quiet(send(3, t, 402, 1, server, flags=m.SYN | m.ACK, ack=client + 1), "new")
+    first = flow_state(t, 1)
+    quiet(send(3, t, 403, 1, server, flags=m.SYN | m.ACK, ack=client + 1), "restart")
+    quiet(send(3, t, 402, 1, server, flags=m.SYN | m.ACK, ack=client + 1), "skipped")
+    entry = flow_state(t, 1)
+    assert entry == replace(first, age=entry.age)
+    quiet(send(3, t, 404, 0, client + 1, flags=m.ACK, ack=server + 1))
+    quiet(send(3, t, 405, 1, server + 1, 200, ack=client + 1))
+    quiet(send(3, t, 406, 0, client + 1, 300, ack=server + 201))
+    finish(since)
+    check_idle_state(case)
+
+    # Bearers allocated anew under a live flow, from a clk reset so that every allocation counter is at 0
+    case.phase(10)
+    case.clk_reset(40)
+    case.wait_ready()
+    reallocations(case, 11)
     return case
 
 
@@ -1855,10 +1967,51 @@ def stalls():
 
 
 def clk_resets():
-    """rst_n alone in mid-traffic, the first cycles after it, and traffic on an empty table."""
+    """rst_n alone while every link offers, in mid-traffic, the first cycles after it, and traffic on an
+    empty table."""
     case = Case("clk_reset")
     rng = case.rng
     case.start()
+
+    # rst_n falls at points spread over the clk cycle, for 2 to 5 cycles, while every link streams into its
+    # own lane and an event waits at the evt port. The word on each port at the fall is taken after the
+    # initialization, and its entries are read in the next round.
+    case.phase(1)
+    held = []
+    for number in range(20):
+        case.evt_mode(READY_HIGH)
+        streams = {}
+        for link in range(m.LANES):
+            now = rng.randrange(16)
+            tunnel = Tunnel(case, link, link, free_sets(case, link, link, 0, 1)[0])
+            flow = tunnel.add_flow(free_sets(case, link, link, 1, 1)[0])
+            case.send(link, packet(tunnel, stamp(rng, now), tunnel.take_gtp(), flow, flow.segment(600)))
+            streams[link] = tunnel, flow, now
+        case.sync()
+        check_idle_state(case)
+        case.readout_all(held_entries(case, held))
+
+        case.evt_mode(READY_LOW)
+        templates = {}
+        for link, (tunnel, flow, now) in streams.items():
+            out = case.send(link, packet(tunnel, stamp(rng, now), tunnel.take_gtp(skip=1)))
+            assert out.raised == m.CLASS_GAP and flow.ack != 0
+            record = ((flow.next_seq - 10) & m.MASK32, 0, m.ACK)
+            ack = (flow.ack - 5) & m.MASK32
+            templates[link] = [packet(tunnel, stamp(rng, now), None, flow, record, ack=ack)]
+        case.gate()
+        for link in range(m.LANES):
+            case.wait_accept(link, len(case.links[link]))
+        case.wait(30)
+        case.burst(templates)
+        case.wait(20 + 3 * number)
+        held = case.clk_reset(2 + number % 4, HOLD_OFFERS, fall_ps=30 + 55 * number)
+        assert len(held) == m.LANES
+        case.wait_ready()
+    case.evt_mode(READY_HIGH)
+    case.sync()
+    check_idle_state(case)
+    case.readout_all(held_entries(case, held))
     case.set_class_en(0x7)
 
     pools = []
@@ -1883,7 +2036,7 @@ def clk_resets():
             case.commands.insert(position, OP_GATE | link << 8 | len(case.links[link]) << 16)
 
     # Reset with a register read under way, the links offering from the first cycle after it
-    case.phase(1)
+    case.phase(2)
     traffic(900)
     before = touched(case)
     case.evt_mode(READY_RANDOM, 600)
@@ -1891,7 +2044,7 @@ def clk_resets():
     case.wait_accept(0, 500)
     reset_at = len(case.commands)
     case.clk_reset(60, ACCESS_IN_FLIGHT | READS_IN_RESET)
-    case.phase(2)
+    case.phase(3)
     case.wait_ready()
     case.apb_read(m.REG_CLASS_EN, 0xF, 0xF)
     traffic(700)
@@ -1904,7 +2057,7 @@ def clk_resets():
     reset_at = len(case.commands)
     case.clk_reset(30, ACCESS_IN_FLIGHT | RESET_WRITE, m.REG_RDO_CMD,
                    m.readout_command(lane, 0, 0, bearer_set))
-    case.phase(3)
+    case.phase(4)
     case.wait_ready()
     traffic(400)
     open_gates_at(reset_at)
@@ -1917,7 +2070,7 @@ def clk_resets():
 
     # Reset with test_mode taking rst_n straight from the pin, right after a CLASS_EN write and with no
     # access until the lanes are initialized
-    case.phase(4)
+    case.phase(5)
     case.set_class_en(0x3)
     case.clk_reset(20, TEST_MODE | NO_FIRST_ACCESS)
     case.wait(400)
@@ -1931,8 +2084,25 @@ def clk_resets():
     return case
 
 
+def held_entries(case, held):
+    """Readout selectors of the bearer and flow entries that the held descriptors allocated."""
+    entries = []
+    for _, desc in held:
+        lane, bearer_set, bearer_tag = m.bearer_index(desc.teid, desc.dir)
+        flow_set, flow_tag = m.flow_index(desc.flow_id)
+        model_lane = case.model.lanes[lane]
+        for way in range(m.WAYS):
+            bearer = model_lane.bearers[bearer_set][way]
+            flow = model_lane.flows[flow_set][way]
+            if bearer.valid and bearer.tag == bearer_tag:
+                entries.append((lane, 0, way, bearer_set))
+            if flow.valid and flow.tag == flow_tag:
+                entries.append((lane, 1, way, flow_set))
+    return entries
+
+
 def pclk_resets():
-    """presetn alone in mid-traffic: traffic and configuration carry on."""
+    """presetn alone as an access completes and in mid-traffic, while traffic and configuration carry on."""
     case = Case("pclk_reset")
     rng = case.rng
     case.start()
@@ -1950,6 +2120,20 @@ def pclk_resets():
         stable.append((lane, 1, 0, 4 * (30 + lane % 2) + link))
     case.sync()
 
+    # presetn falls 0 to 7 clk cycles after pready rose, so inside the pclk cycle that would complete the
+    # access, for ID, a clk register and a readout
+    case.phase(1)
+    for delay in range(8):
+        for number, address in enumerate((m.REG_ID, m.REG_CLASS_EN, m.REG_RDO_CMD)):
+            flags = ACCESS_IN_FLIGHT | AT_COMPLETION
+            if address == m.REG_RDO_CMD:
+                case.pclk_reset(2, delay, flags | WRITE_IN_FLIGHT, address,
+                                m.readout_command(*stable[(delay + number) % 8]))
+            else:
+                case.pclk_reset(2, delay, flags, address)
+            case.apb_read(m.REG_CLASS_EN, 0xB, 0xF)
+        case.readout(*stable[delay])
+
     pools = []
     for link in range(m.LANES):
         pool = []
@@ -1963,7 +2147,7 @@ def pclk_resets():
             tunnel = rng.choice(pools[link])
             case.send(link, wild_packet(case, tunnel, clocks[link](), rng), rng.choice((0, 0, 0, 1)))
 
-    case.phase(1)
+    case.phase(2)
     case.evt_mode(READY_RANDOM, 700)
     case.gate()
     case.wait_accept(1, 100)
@@ -1971,14 +2155,14 @@ def pclk_resets():
     case.apb_read(m.REG_CLASS_EN, 0xB, 0xF)
     case.readout(*stable[0])
 
-    case.phase(2)
+    case.phase(3)
     case.wait_accept(2, 500)
     case.pclk_reset(2, 9, ACCESS_IN_FLIGHT | WRITE_IN_FLIGHT, m.REG_RDO_CMD,
                     m.readout_command(*stable[3]))
     case.readout(*stable[6])
     case.readout(*stable[3])
 
-    case.phase(3)
+    case.phase(4)
     case.wait_accept(3, 900)
     case.pclk_reset(4, 2, TEST_MODE)
     case.apb_read(m.REG_STATUS, 1, 1)
@@ -1987,7 +2171,7 @@ def pclk_resets():
     # Pulses of 400 ps inside a low phase of clk and between two rising pclk edges, while the request of an
     # access is up. In test mode neither side sees them, so the access may still end, and the host waits
     # before the next one. A clk side that alone takes the pulse holds the handshake for good.
-    case.phase(4)
+    case.phase(5)
     for number, delay in enumerate((1, 3, 5, 6, 2, 4)):
         mode = TEST_MODE if number % 3 else 0
         flags = mode | ACCESS_IN_FLIGHT | AFTER_REQUEST | SETTLE
@@ -2093,14 +2277,12 @@ class Reallocation:
             assert out.event is None or out.event.size == 1000 * lost
 
 
-def epochs():
+def reallocations(case, phase):
     """Bearers evicted and allocated anew under a live flow, after as many gaps as bring the epochs together.
 
     With one link in each lane the allocation counter's values are exact, so F's first hole under the new
-    bearer is radio or core loss exactly when gaps = 85k modulo 256."""
-    case = Case("epoch")
-    case.start()
-    case.evt_mode(READY_HIGH)
+    bearer is radio or core loss exactly when gaps = 85k modulo 256. Every lane's counter must be at 0."""
+    assert all(lane.allocation_counter == 0 for lane in case.model.lanes), case.name
 
     def run(plans):
         since = case.pending()
@@ -2118,17 +2300,16 @@ def epochs():
     # Links 0 to 3, each in its own lane, as (direction, gaps, allocations in other sets, B first). Lanes 0,
     # 1 and 3 match for k = 2, 4 and 8. Lane 2 falls eight gaps short of 85k for k = 2, because a counter
     # whose sum has bit 3 held at 0 moves 162 there and would report the quiet hole as radio loss.
-    case.phase(1)
+    case.phase(phase)
     run({0: (0, 170, 0, False), 1: (1, 84, 2, False), 2: (0, 162, 0, False), 3: (1, 168, 6, False)})
 
     # After a clk reset B is the first allocation in its lane and draws epoch 0, matching for k = 3 and 8
-    case.phase(2)
+    case.phase(phase + 1)
     case.clk_reset(40)
     case.wait_ready()
-    case.phase(3)
+    case.phase(phase + 2)
     made = run({0: (0, 255, 0, True), 1: (1, 168, 5, True)})
     assert all(item.first_epoch == 0 for item in made)
-    return case
 
 
 BUILDERS = {
@@ -2143,7 +2324,6 @@ BUILDERS = {
     "stall": stalls,
     "clk_reset": clk_resets,
     "pclk_reset": pclk_resets,
-    "epoch": epochs,
 }
 
 

@@ -215,6 +215,12 @@ def saturating_increment(entry, name):
     setattr(entry, name, min(getattr(entry, name) + 1, (1 << width) - 1))
 
 
+def new_flow(desc, tag, segment_end, epoch):
+    """Entry of a new flow, also after a SYN restart. A high_ack of 0 stands for none yet."""
+    high_ack = desc.tcp_ack if desc.tcp_flags & ACK else 0
+    return Flow(valid=1, tag=tag, next_seq=segment_end, high_ack=high_ack, epoch=epoch, age=desc.now)
+
+
 def choose_way(ways, tag, now):
     """Return (way, hit) for a lookup that allocates on a miss."""
     for way, entry in enumerate(ways):
@@ -308,12 +314,14 @@ class Lane:
             way, hit = choose_way(ways, flow_tag, now)
             segment_end = (desc.tcp_seq + length) & MASK32
             if not hit:
-                flow = Flow(valid=1, tag=flow_tag, next_seq=segment_end, high_ack=desc.tcp_ack,
-                            epoch=bearer.epoch, age=now)
+                flow = new_flow(desc, flow_tag, segment_end, bearer.epoch)
                 case = "new"
             elif state == "behind":
                 flow = replace(ways[way], age=now)
                 case = "skipped"
+            elif desc.tcp_flags & SYN:
+                flow = new_flow(desc, flow_tag, segment_end, bearer.epoch)
+                case = "restart"
             else:
                 flow = replace(ways[way])
                 expected = flow.next_seq
@@ -348,13 +356,14 @@ class Lane:
                 else:
                     case = "old"
 
-                # Acknowledgements compare against the stored high_ack
+                # Acknowledgement
                 previous_ack = flow.high_ack
-                if desc.tcp_flags & ACK and ahead32(desc.tcp_ack, previous_ack):
-                    flow.high_ack = desc.tcp_ack
-                if (desc.tcp_ack == previous_ack and desc.tcp_len == 0
-                        and not desc.tcp_flags & (SYN | FIN)):
-                    saturating_increment(flow, "dupack_count")
+                if desc.tcp_flags & ACK:
+                    if previous_ack == 0 or ahead32(desc.tcp_ack, previous_ack):
+                        flow.high_ack = desc.tcp_ack
+                    if (desc.tcp_ack == previous_ack and desc.tcp_len == 0
+                            and not desc.tcp_flags & (SYN | FIN)):
+                        saturating_increment(flow, "dupack_count")
                 flow.age = now
             ways[way] = flow
             out.flow_set, out.flow_way, out.flow_case = flow_set, way, case

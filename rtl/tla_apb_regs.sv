@@ -20,6 +20,7 @@ module tla_apb_regs (
   input  logic            lanes_ready,
   input  logic [3:0][4:0] credits,
   input  logic [3:0]      desc_accepted,
+  input  logic [3:0]      desc_stalled,
   output logic [1:0]      evt_count_select,
   input  logic [31:0]     evt_count_value,
   output logic [3:0]      class_en,
@@ -81,6 +82,8 @@ module tla_apb_regs (
   logic [1:0]        readout_data_clk;
 
   logic [3:0][31:0]  desc_count;
+  logic [3:0]        stall_capture;
+  logic [3:0][31:0]  stall_count;
   logic [31:0]       evt_count;
 
   assign ready = rst_n && lanes_ready;
@@ -199,6 +202,10 @@ module tla_apb_regs (
       5'd25:    read_value = desc_count[1];
       5'd26:    read_value = desc_count[2];
       5'd27:    read_value = desc_count[3];
+      5'd28:    read_value = stall_count[0];
+      5'd29:    read_value = stall_count[1];
+      5'd30:    read_value = stall_count[2];
+      5'd31:    read_value = stall_count[3];
       default:  read_value = '0;
     endcase
   end
@@ -296,6 +303,24 @@ module tla_apb_regs (
       .rst_n     (rst_n),
       .increment (desc_accepted[link]),
       .value     (desc_count[link])
+    );
+  end
+
+  // Stall flags from the ingress units, registered at this end of the west
+  // region, so each count lags its port by two cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stall_capture <= '0;
+    else
+      stall_capture <= desc_stalled;
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_desc_stall
+    tla_apb_counter u_stall_count (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .increment (stall_capture[link]),
+      .value     (stall_count[link])
     );
   end
 

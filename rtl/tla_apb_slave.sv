@@ -35,6 +35,7 @@ module tla_apb_slave (
   } state_t;
 
   state_t      state;
+  logic        ready;
   logic [9:0]  word;
   logic        id_read;
   logic        clk_read;
@@ -52,7 +53,7 @@ module tla_apb_slave (
   assign id_read = !apb_pwrite && word == 10'd0;
   assign clk_read = (word >= 10'd1 && word <= 10'd8)
                  || (word >= 10'd16 && word <= 10'd19)
-                 || (word >= 10'd24 && word <= 10'd27);
+                 || (word >= 10'd24 && word <= 10'd31);
   assign clk_write = word == 10'd2 || word == 10'd4;
   assign needs_clk = apb_pwrite ? clk_write : clk_read;
 
@@ -60,19 +61,24 @@ module tla_apb_slave (
   assign local_done = capture && !needs_clk;
   assign remote_done = state == PENDING && request && acknowledge;
 
+  // The port also takes the synchronized reset, because the ready register
+  // only clears at the first edge of a reset, and an access completed at that
+  // edge would complete in a slave that is in reset
+  assign apb_pready = ready && rst_n;
+
   // Access state
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       state <= IDLE;
       request <= 1'b0;
       request_token <= 1'b0;
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (local_done) begin
-            apb_pready <= 1'b1;
+            ready <= 1'b1;
             apb_pslverr <= !id_read;
             state <= DONE;
           end else if (capture) begin
@@ -85,13 +91,13 @@ module tla_apb_slave (
             request_token <= !request_token;
           end else if (remote_done) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
+            ready <= 1'b1;
             apb_pslverr <= response_error;
             state <= DONE;
           end
         end
         default: begin
-          apb_pready <= 1'b0;
+          ready <= 1'b0;
           apb_pslverr <= 1'b0;
           state <= IDLE;
         end

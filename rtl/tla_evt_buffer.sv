@@ -44,6 +44,7 @@ module tla_evt_buffer (
   logic [63:0] stage_head;
 
   // Output skid state
+  logic        out_valid;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        out_load;
@@ -175,18 +176,22 @@ module tla_evt_buffer (
   end
 
   // Output skid
-  assign out_load = !evt_valid || evt_ready;
+  assign out_load = !out_valid || evt_ready;
 
-  // The port valids also take the undelayed reset, so that evt_valid drops at
+  // The port valids also take the undelayed reset, so that out_valid drops at
   // the first edge of a reset rather than after the east reset register
   assign out_reset_n = rst_n && port_rst_n;
 
+  // The port itself drops as soon as the reset asserts, so that no event is
+  // taken at an edge that finds the clk domain in reset
+  assign evt_valid = out_valid && port_rst_n;
+
   always_ff @(posedge clk) begin
     if (!out_reset_n) begin
-      evt_valid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      evt_valid <= !out_load || skid_valid || stage_pop;
+      out_valid <= !out_load || skid_valid || stage_pop;
       skid_valid <= !out_load && (skid_valid || stage_pop);
     end
   end

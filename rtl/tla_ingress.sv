@@ -1,8 +1,8 @@
 // Link ingress. A descriptor accepted at the port lands in the port register,
 // and the TEID mix picks its lane. While the skid is empty the crossbars take
 // the port register directly. Otherwise the port register drains into the skid
-// and the oldest skid entry is offered. desc_ready is registered and is only
-// raised when the port register is certain to be free at the next edge.
+// and the oldest skid entry is offered. desc_ready comes from a register and is
+// only raised when the port register is certain to be free at the next edge.
 module tla_ingress #(
   parameter int SKID_DEPTH = 4
 ) (
@@ -16,7 +16,8 @@ module tla_ingress #(
   output logic [3:0]   head_request,
   output logic [191:0] head_data,
   input  logic         head_grant,
-  output logic         accepted
+  output logic         accepted,
+  output logic         stalled
 );
 
   localparam int POINTER_WIDTH = (SKID_DEPTH > 1) ? $clog2(SKID_DEPTH) : 1;
@@ -41,6 +42,7 @@ module tla_ingress #(
     return (pointer == LAST) ? '0 : pointer + 1'b1;
   endfunction
 
+  logic                     ready;
   logic                     port_valid;
   logic [191:0]             port_data;
   logic [1:0]               port_lane;
@@ -68,7 +70,7 @@ module tla_ingress #(
   logic [1:0]               next_lane;
 
   assign desc_lane = steer_lane(desc_data[31:0]);
-  assign next_lane = desc_ready ? desc_lane : port_lane;
+  assign next_lane = ready ? desc_lane : port_lane;
 
   // Both outcomes of a clock step are computed ahead, one for each value of
   // the grant, and the grant only indexes them, because it arrives late from
@@ -82,8 +84,8 @@ module tla_ingress #(
       read_pointer_next[granted] = skid_pop[granted] ? advance(read_pointer) : read_pointer;
       write_pointer_next[granted] = skid_push[granted] ? advance(write_pointer) : write_pointer;
 
-      // A held descriptor stays in the port register only while desc_ready is low
-      port_valid_next[granted] = desc_ready ? desc_valid : (port_valid && !port_taken[granted] && !skid_push[granted]);
+      // A held descriptor stays in the port register only while ready is low
+      port_valid_next[granted] = ready ? desc_valid : (port_valid && !port_taken[granted] && !skid_push[granted]);
 
       // The next head is the port register, or the oldest entry after this
       // edge, which may be the one written now
@@ -100,11 +102,16 @@ module tla_ingress #(
     end
   end
 
+  // The port also takes the synchronized reset, because the ready register
+  // only clears at the first edge of a reset, and a descriptor accepted at
+  // that edge would be lost
+  assign desc_ready = ready && rst_n;
+
   // Port register, with the lane steered on the way in. It is clock gated so
-  // that the desc_ready flop drives the port and a single gate, not 194 enables.
+  // that the ready flop drives a single gate, not 194 enables.
   tla_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (desc_ready),
+    .enable      (ready),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -145,16 +152,18 @@ module tla_ingress #(
       count <= '0;
       port_valid <= 1'b0;
       head_request <= '0;
-      desc_ready <= 1'b0;
+      ready <= 1'b0;
       accepted <= 1'b0;
+      stalled <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next[head_grant];
       write_pointer <= write_pointer_next[head_grant];
       count <= count_next[head_grant];
       port_valid <= port_valid_next[head_grant];
       head_request <= head_request_next[head_grant];
-      desc_ready <= ready_next[head_grant];
-      accepted <= desc_valid && desc_ready;
+      ready <= ready_next[head_grant];
+      accepted <= desc_valid && ready;
+      stalled <= desc_valid && !ready;
     end
   end
 
@@ -172,7 +181,7 @@ module tla_ingress #(
     if (rst_n && checks_armed) begin
       assert (!(skid_push[head_grant] && count == FULL && !skid_pop[head_grant]))
         else $error("push into a full skid");
-      assert (!(desc_ready && port_valid && !port_taken[head_grant] && !skid_push[head_grant]))
+      assert (!(ready && port_valid && !port_taken[head_grant] && !skid_push[head_grant]))
         else $error("port register overwritten");
       assert (!(head_grant && head_request == 4'b0000))
         else $error("grant without a head");

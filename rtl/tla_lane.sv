@@ -153,6 +153,7 @@ module tla_lane (
   logic        rm_length_zero;
   logic        rm_pure_ack;
   logic        rm_ack_flag;
+  logic        rm_syn;
   logic [3:0]  rm_now;
   logic [9:0]  rm_stamp;
   logic [7:0]  rm_bset;
@@ -173,8 +174,9 @@ module tla_lane (
     rm_tcp_ack <= rq_tcp_ack;
     rm_length <= {1'b0, rq_tcp_len} + {16'd0, rq_syn} + {16'd0, rq_fin};
     rm_length_zero <= rq_tcp_len == 16'd0;
-    rm_pure_ack <= (rq_tcp_len == 16'd0) & ~rq_syn & ~rq_fin;
+    rm_pure_ack <= (rq_tcp_len == 16'd0) & ~rq_syn & ~rq_fin & rq_ack_flag;
     rm_ack_flag <= rq_ack_flag;
+    rm_syn <= rq_syn;
     rm_now <= rq_now;
     rm_stamp <= rq_stamp;
     rm_bset <= rq_readout ? rq_teid[9:2] : key[9:2];
@@ -330,6 +332,7 @@ module tla_lane (
   logic        rd_length_zero;
   logic        rd_pure_ack;
   logic        rd_ack_flag;
+  logic        rd_syn;
   logic [3:0]  rd_now;
   logic [9:0]  rd_stamp;
   logic [7:0]  rd_bset;
@@ -356,6 +359,7 @@ module tla_lane (
     rd_length_zero <= rm_length_zero;
     rd_pure_ack <= rm_pure_ack;
     rd_ack_flag <= rm_ack_flag;
+    rd_syn <= rm_syn;
     rd_now <= rm_now;
     rd_stamp <= rm_stamp;
     rd_bset <= rm_bset;
@@ -440,6 +444,7 @@ module tla_lane (
   logic              mt_length_zero;
   logic              mt_pure_ack;
   logic              mt_ack_flag;
+  logic              mt_syn;
   logic [9:0]        mt_stamp;
   logic [1:0][63:0]  mt_bread;
   logic [1:0]        mt_bread_valid;
@@ -473,6 +478,7 @@ module tla_lane (
     mt_length_zero <= rd_length_zero;
     mt_pure_ack <= rd_pure_ack;
     mt_ack_flag <= rd_ack_flag;
+    mt_syn <= rd_syn;
     mt_now <= rd_now;
     mt_stamp <= rd_stamp;
     mt_bset <= rd_bset;
@@ -594,6 +600,7 @@ module tla_lane (
   (* stage_register *) logic         up_length_zero;
   (* stage_register *) logic         up_pure_ack;
   (* stage_register *) logic         up_ack_flag;
+  (* stage_register *) logic         up_syn;
   (* stage_register *) logic [9:0]   up_stamp;
   (* stage_register *) logic         up_bhit;
   (* stage_register *) logic         up_bsame;
@@ -619,6 +626,7 @@ module tla_lane (
     up_length_zero <= mt_length_zero;
     up_pure_ack <= mt_pure_ack;
     up_ack_flag <= mt_ack_flag;
+    up_syn <= mt_syn;
     up_now <= mt_now;
     up_stamp <= mt_stamp;
     up_bset <= mt_bset;
@@ -703,6 +711,7 @@ module tla_lane (
     .length_zero      (up_length_zero),
     .pure_ack         (up_pure_ack),
     .ack_flag         (up_ack_flag),
+    .syn              (up_syn),
     .now              (up_now),
     .bearer_behind    (bearer_behind),
     .bearer_epoch     (bearer_epoch),

@@ -2,7 +2,8 @@
 // The stored entry, or the result of the request one slot ahead when it used
 // the same entry, is compared with the segment modulo 2^32, and the case
 // (in order, hole, overlap, fill, retransmit or old) selects the next entry.
-// Segment end, length and flag tests come precomputed from earlier stages.
+// A SYN starts the flow again, as a new flow would. Segment end, length and
+// flag tests come precomputed from earlier stages.
 module tla_lane_flow_update (
   input  logic         readout,
   input  logic         hit,
@@ -18,6 +19,7 @@ module tla_lane_flow_update (
   input  logic         length_zero,
   input  logic         pure_ack,
   input  logic         ack_flag,
+  input  logic         syn,
   input  logic [3:0]   now,
   input  logic         bearer_behind,
   input  logic [7:0]   bearer_epoch,
@@ -41,6 +43,8 @@ module tla_lane_flow_update (
   logic [1:0]   dupack_count;
 
   logic         evaluate;
+  logic         fresh;
+  logic         segment;
   logic [31:0]  delta;
   logic         seq_equal;
   logic         ahead;
@@ -59,6 +63,8 @@ module tla_lane_flow_update (
 
   logic [31:0]  ack_delta;
   logic         ack_ahead;
+  logic         ack_unset;
+  logic         ack_taken;
   logic         dupack;
 
   logic [31:0]  next_seq_new;
@@ -85,6 +91,8 @@ module tla_lane_flow_update (
 
   // Segment against the expected sequence
   assign evaluate = hit & ~bearer_behind;
+  assign fresh = ~hit | (evaluate & syn);
+  assign segment = evaluate & ~syn;
   assign delta = tcp_seq - expected;
   assign seq_equal = tcp_seq == expected;
   assign ahead = ~seq_equal & ~delta[31];
@@ -104,15 +112,19 @@ module tla_lane_flow_update (
   assign wraps = tcp_seq[15:0] < hole_lo;
   assign in_hole = (hole_len != 16'd0) & ~room[18] & (~wraps | (|room[17:16]));
   assign fill_front = late & ~length_zero & in_hole & (tcp_seq[15:0] == hole_lo);
-  assign retransmit = evaluate & late & ~length_zero & ~in_hole;
+  assign retransmit = segment & late & ~length_zero & ~in_hole;
 
   // Acknowledgement
+  // A high_ack of 0 stands for no acknowledgement yet, because a flow first
+  // seen at a SYN has none and the entry has no bit to spare for it
   assign ack_delta = tcp_ack - high_ack;
   assign ack_ahead = (tcp_ack != high_ack) & ~ack_delta[31];
+  assign ack_unset = high_ack == 32'd0;
+  assign ack_taken = evaluate & ack_flag & (ack_ahead | ack_unset);
   assign dupack = evaluate & pure_ack & (tcp_ack == high_ack);
 
   // Events
-  assign hole = evaluate & ahead;
+  assign hole = segment & ahead;
 
   // A hole counts only behind an in-order bearer, which keeps its epoch, so
   // the compare takes the epoch from before the bearer update and runs
@@ -120,24 +132,27 @@ module tla_lane_flow_update (
   assign epoch_match = epoch == bearer_old_epoch;
 
   // Next entry
-  assign advance_taken = ~hit | (evaluate & advance);
+  assign advance_taken = fresh | (evaluate & advance);
   assign next_seq_new = advance_taken ? seg_end : expected;
   assign epoch_new = advance_taken ? bearer_epoch : epoch;
-  assign high_ack_new = (~hit | (evaluate & ack_flag & ack_ahead)) ? tcp_ack : high_ack;
 
-  assign hole_lo_new = ~hit ? 16'd0
-                     : (evaluate & ahead) ? expected[15:0]
-                     : (evaluate & fill_front) ? seg_end_low[15:0]
+  assign high_ack_new = fresh ? (ack_flag ? tcp_ack : 32'd0)
+                      : ack_taken ? tcp_ack
+                      : high_ack;
+
+  assign hole_lo_new = fresh ? 16'd0
+                     : (segment & ahead) ? expected[15:0]
+                     : (segment & fill_front) ? seg_end_low[15:0]
                      : hole_lo;
 
-  assign hole_len_new = ~hit ? 16'd0
-                      : (evaluate & ahead) ? hole_size
-                      : (evaluate & fill_front) ? hole_len - length
+  assign hole_len_new = fresh ? 16'd0
+                      : (segment & ahead) ? hole_size
+                      : (segment & fill_front) ? hole_len - length
                       : hole_len;
 
-  assign hole_count_new = (hole_count & {2{hit}}) + {1'b0, hole & ~&hole_count};
-  assign retx_count_new = (retx_count & {2{hit}}) + {1'b0, retransmit & ~&retx_count};
-  assign dupack_count_new = (dupack_count & {2{hit}}) + {1'b0, dupack & ~&dupack_count};
+  assign hole_count_new = (hole_count & {2{~fresh}}) + {1'b0, hole & ~&hole_count};
+  assign retx_count_new = (retx_count & {2{~fresh}}) + {1'b0, retransmit & ~&retx_count};
+  assign dupack_count_new = (dupack_count & {2{~fresh}}) + {1'b0, dupack & ~&dupack_count};
 
   // Only the signs and the top of room are used
   assign unused_bits = ^{end_delta[30:0], ack_delta[30:0], room[15:0]};

@@ -91,6 +91,7 @@ module tla_top #(
   logic [3:0][191:0] head_data;
   logic [3:0]        head_grant;
   logic [3:0]        desc_accepted;
+  logic [3:0]        desc_stalled;
   logic              lanes_ready;
 
   assign desc_valid = {desc3_valid, desc2_valid, desc1_valid, desc0_valid};
@@ -113,7 +114,8 @@ module tla_top #(
     .head_request (head_request[0]),
     .head_data    (head_data[0]),
     .head_grant   (head_grant[0]),
-    .accepted     (desc_accepted[0])
+    .accepted     (desc_accepted[0]),
+    .stalled      (desc_stalled[0])
   );
 
   tla_ingress #(
@@ -129,7 +131,8 @@ module tla_top #(
     .head_request (head_request[1]),
     .head_data    (head_data[1]),
     .head_grant   (head_grant[1]),
-    .accepted     (desc_accepted[1])
+    .accepted     (desc_accepted[1]),
+    .stalled      (desc_stalled[1])
   );
 
   tla_ingress #(
@@ -145,7 +148,8 @@ module tla_top #(
     .head_request (head_request[2]),
     .head_data    (head_data[2]),
     .head_grant   (head_grant[2]),
-    .accepted     (desc_accepted[2])
+    .accepted     (desc_accepted[2]),
+    .stalled      (desc_stalled[2])
   );
 
   tla_ingress #(
@@ -161,7 +165,8 @@ module tla_top #(
     .head_request (head_request[3]),
     .head_data    (head_data[3]),
     .head_grant   (head_grant[3]),
-    .accepted     (desc_accepted[3])
+    .accepted     (desc_accepted[3]),
+    .stalled      (desc_stalled[3])
   );
 
   // Crossbar outputs and lanes
@@ -419,6 +424,7 @@ module tla_top #(
     .lanes_ready      (lanes_ready),
     .credits          (credits),
     .desc_accepted    (desc_accepted),
+    .desc_stalled     (desc_stalled),
     .evt_count_select (evt_count_select),
     .evt_count_value  (evt_count_value),
     .class_en         (class_en),

@@ -1,4 +1,4 @@
-// Self-checking testbench of tla_top, driven by vectors from model/gen_cases.py
+// Self-checking testbench of tla_top, driven by vectors from model/gen_cases.py and model/gen_stall_cases.py
 `timescale 1ns / 1ps
 
 module tla_tb;
@@ -13,7 +13,7 @@ module tla_tb;
   localparam int EVT_MAX = 'h1000;
   localparam int TEMPLATE_BASE = 'hF000;
   localparam int TEMPLATE_MAX = 'h0400;
-  localparam int MAX_RESETS = 8;
+  localparam int MAX_RESETS = 32;
 
   // Commands
   localparam int OP_WAIT = 1;
@@ -35,6 +35,10 @@ module tla_tb;
   localparam int OP_BURST = 17;
   localparam int OP_BURST_STOP = 18;
   localparam int OP_EPOCH_CHECK = 19;
+  localparam int OP_STALL_CHECK = 20;
+  localparam int OP_STALL_READ = 21;
+  localparam int OP_WAIT_STALL = 22;
+  localparam int OP_STALL_TO = 23;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -51,6 +55,8 @@ module tla_tb;
   localparam int SHORT_PULSE = 32;
   localparam int AFTER_REQUEST = 64;
   localparam int SETTLE = 128;
+  localparam int HOLD_OFFERS = 256;
+  localparam int AT_COMPLETION = 512;
   localparam int SETTLE_PCLK = 16;
   localparam int READ_BACK_COMMAND = 1;
 
@@ -61,6 +67,7 @@ module tla_tb;
   localparam logic [11:0] REG_RDO_DATA = 12'h014;
   localparam logic [11:0] REG_EVT_COUNT = 12'h040;
   localparam logic [11:0] REG_DESC_COUNT = 12'h060;
+  localparam logic [11:0] REG_DESC_STALL = 12'h070;
   localparam logic [31:0] ID_VALUE = 32'h544C_4101;
   localparam logic [31:0] MASK_RDO_CMD = 32'h0000_33FF;
 
@@ -70,6 +77,8 @@ module tla_tb;
   localparam int REGISTER_WAIT_LIMIT = 4;
   localparam int READOUT_WAIT_LIMIT = 6;
   localparam real PCLK_PERIOD = 10.0;
+  localparam int STALL_WAIT_LIMIT = 30000;
+  localparam int FIRST_HOLD = 3000;
 
   // Ports
   logic clk = 1'b0;
@@ -151,7 +160,6 @@ module tla_tb;
   longint last_progress = 0;
   int phase = 0;
   int resets = 0;
-  int rst_low_edges = 0;
   int quiet_left = 0;
   bit checks_on = 1'b0;
   bit release_requested = 1'b0;
@@ -159,15 +167,24 @@ module tla_tb;
   longint reset_cycle = 0;
   real apb_free_at = -1.0;
   int access_generation = 0;
+  real rst_fall_time = 0.0;
+  real preset_fall_time = 0.0;
 
   // Links
   int next_desc [4];
   int gate [4];
   int idle_left [4];
-  bit accept_pending [4];
+  bit edge_taken [4];
+  bit held [4];
   int accept_cycle [4][DESC_MAX];
   int desc_count [4];
   longint first_accept = -1;
+
+  // Stall cycles seen at each desc port, counted from the third rising edge of clk that finds rst_n high
+  int rst_high_edges = 0;
+  logic [31:0] stall_count [4] = '{default: '0};
+  logic [31:0] stall_checked [4] = '{default: '0};
+  int stall_run [4] = '{default: 0};
 
   // Repeated templates
   int burst_left [4];
@@ -314,7 +331,8 @@ module tla_tb;
       next_desc[link] = 0;
       gate[link] = 0;
       idle_left[link] = desc_gap(link, 0);
-      accept_pending[link] = 1'b0;
+      edge_taken[link] = 1'b0;
+      held[link] = 1'b0;
       desc_count[link] = 0;
       evt_count[link] = 0;
       desc_data[link] = '0;
@@ -365,7 +383,9 @@ module tla_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
     forever begin
-      #(period_ns - high_ns) clk = 1'b1;
+      #(period_ns - high_ns);
+      clk_edge();
+      clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
@@ -374,15 +394,34 @@ module tla_tb;
   initial begin : clock_pclk
     #3.7;
     forever begin
+      pclk_edge();
       pclk = 1'b1;
       #(PCLK_PERIOD / 2.0) pclk = 1'b0;
       #(PCLK_PERIOD / 2.0);
     end
   end
 
+  // Ports as each rising edge finds them, sampled in the same time step just before the edge. A reset
+  // that falls in that very time step is left out, because the edge may or may not see it.
+  task automatic clk_edge();
+    for (int link = 0; link < 4; link++)
+      edge_taken[link] = desc_valid[link] && desc_ready[link] === 1'b1;
+    if (checks_on && !rst_n && $realtime > rst_fall_time) begin
+      if (desc_ready !== 4'b0)
+        fail($sformatf("desc ready %b at a rising edge of clk that finds rst_n low", desc_ready));
+      if (evt_valid !== 1'b0)
+        fail("evt_valid at a rising edge of clk that finds rst_n low");
+    end
+  endtask
+
+  task automatic pclk_edge();
+    if (checks_on && !presetn && $realtime > preset_fall_time && apb_pready !== 1'b0)
+      fail("apb_pready at a rising edge of pclk that finds presetn low");
+  endtask
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
+    rst_high_edges <= rst_n ? rst_high_edges + 1 : 0;
   end
 
   initial begin : watchdog
@@ -406,6 +445,7 @@ module tla_tb;
       end
       check_ports();
       drive_links();
+      count_stalls();
       watch_events();
     end
   end
@@ -415,7 +455,25 @@ module tla_tb;
       desc_count[link] = 0;
     for (int c = 0; c < 4; c++)
       evt_count[c] = 0;
+    for (int link = 0; link < 4; link++) begin
+      stall_count[link] = '0;
+      stall_checked[link] = '0;
+      stall_run[link] = 0;
+    end
     first_accept = -1;
+  endtask
+
+  // Called after drive_links, so the inputs are those of the next rising edge and desc_ready is settled.
+  // The reset synchronizer lets the ingress run from the third edge after the release.
+  task automatic count_stalls();
+    for (int link = 0; link < 4; link++) begin
+      if (rst_n && rst_high_edges >= 2 && desc_valid[link] && desc_ready[link] !== 1'b1) begin
+        stall_count[link]++;
+        stall_run[link]++;
+      end else begin
+        stall_run[link] = 0;
+      end
+    end
   endtask
 
   task automatic check_ports();
@@ -423,7 +481,7 @@ module tla_tb;
       return;
     if (scan_out !== '0)
       fail($sformatf("scan_out %h while scan_en is low", scan_out));
-    if ((!rst_n && rst_low_edges >= 2) || quiet_left > 0) begin
+    if (!rst_n || quiet_left > 0) begin
       if (desc_ready !== 4'b0)
         fail($sformatf("desc ready %b during reset or initialization", desc_ready));
       if (evt_valid !== 1'b0)
@@ -433,16 +491,19 @@ module tla_tb;
       quiet_left--;
   endtask
 
+  // Transfers are those of the last rising edge, as it found valid and ready
   task automatic drive_links();
     logic [255:0] word;
     for (int link = 0; link < 4; link++) begin
-      if (accept_pending[link] && offer_burst[link]) begin
-        accept_pending[link] = 1'b0;
+      if (edge_taken[link] && offer_burst[link]) begin
+        edge_taken[link] = 1'b0;
         offer_burst[link] = 1'b0;
+        if (rst_n)
+          held[link] = 1'b0;
         burst_taken(link);
         desc_valid[link] = 1'b0;
-      end else if (accept_pending[link]) begin
-        accept_pending[link] = 1'b0;
+      end else if (edge_taken[link]) begin
+        edge_taken[link] = 1'b0;
         accept_cycle[link][next_desc[link]] = int'(cycle);
         if (first_accept < 0)
           first_accept = cycle;
@@ -454,7 +515,7 @@ module tla_tb;
         idle_left[link] = desc_gap(link, next_desc[link]);
       end
 
-      if (!rst_n) begin
+      if (!rst_n && !held[link]) begin
         desc_valid[link] = 1'b0;
       end else if (!desc_valid[link] && burst_left[link] != 0) begin
         word = template_word(link, burst_index[link]);
@@ -478,9 +539,6 @@ module tla_tb;
       if (!desc_valid[link])
         desc_data[link] = {next_random(), next_random(), next_random(), next_random(), next_random(),
                            next_random()};
-
-      if (rst_n && desc_valid[link] && desc_ready[link] === 1'b1)
-        accept_pending[link] = 1'b1;
     end
   endtask
 
@@ -673,6 +731,11 @@ module tla_tb;
                                 input logic [31:0] mask, input int flags);
     logic [31:0] data;
     bit error;
+    // The 1.0 cases read words 28 to 31 as unmapped, and from release 1.1 they hold DESC_STALL
+    if (address[11:4] == REG_DESC_STALL[11:4] && (flags & EXPECT_ERROR)) begin
+      stall_read(int'(address[3:2]), int'(address[1:0]), 0);
+      return;
+    end
     apb_access(1'b0, address, '0, data, error);
     if (flags & EXPECT_ERROR) begin
       if (!error)
@@ -742,10 +805,100 @@ module tla_tb;
   endtask
 
   task automatic check_counters();
+    check_held();
     for (int link = 0; link < 4; link++)
       apb_read_check(REG_DESC_COUNT + 12'(4 * link), desc_count[link], '1, 0);
     for (int c = 0; c < 4; c++)
       apb_read_check(REG_EVT_COUNT + 12'(4 * c), evt_count[c], '1, 0);
+    stall_check(0, 0, 0);
+  endtask
+
+  task automatic check_held();
+    for (int link = 0; link < 4; link++)
+      if (held[link])
+        fail($sformatf("the descriptor on link %0d at the fall of rst_n was not taken after initialization",
+                       link));
+  endtask
+
+  // Stall counters
+
+  // The counters trail the ports by a few clk cycles, far less than an access takes to reach the clk
+  // domain, so a read is exact as long as the link does not stall while the access is under way
+  task automatic stall_read(input int link, input int offset, input int flags);
+    logic [31:0] expect_data = stall_count[link];
+    logic [11:0] address = REG_DESC_STALL + 12'(4 * link + offset);
+    logic [31:0] data;
+    bit error;
+    int marks = reset_marks;
+    apb_access(1'b0, address, '0, data, error);
+    if (flags & EXPECT_ERROR) begin
+      if (!error)
+        fail($sformatf("read of %h completed without pslverr, DESC_STALL%0d %h", address, link, data));
+      return;
+    end
+    if (error)
+      fail($sformatf("read of %h completed with pslverr", address));
+    if (marks != reset_marks || stall_count[link] !== expect_data)
+      fail($sformatf("link %0d stalled or was reset while DESC_STALL%0d was read", link, link));
+    if (data !== expect_data)
+      fail($sformatf("DESC_STALL%0d read %0d (%h), the port stalled for %0d cycles", link, data, data,
+                     expect_data));
+  endtask
+
+  // Every word is read, and the links in must_rise must have stalled at least rise cycles since the
+  // last check
+  task automatic stall_check(input int must_rise, input int rise, input int offset);
+    for (int link = 0; link < 4; link++) begin
+      stall_read(link, offset, 0);
+      if (must_rise[link] && stall_count[link] - stall_checked[link] < 32'(rise))
+        fail($sformatf("link %0d stalled for %0d cycles since the last check, expected at least %0d", link,
+                       stall_count[link] - stall_checked[link], rise));
+      stall_checked[link] = stall_count[link];
+    end
+  endtask
+
+  task automatic wait_stall(input int links, input int cycles);
+    longint start = cycle;
+    bit done = 1'b0;
+    while (!done) begin
+      done = 1'b1;
+      for (int link = 0; link < 4; link++)
+        if (links[link] && stall_run[link] < cycles)
+          done = 1'b0;
+      if (!done && cycle - start > STALL_WAIT_LIMIT)
+        fail($sformatf("links %b did not all stall for %0d cycles", links[3:0], cycles));
+      if (!done)
+        @(posedge clk);
+    end
+  endtask
+
+  // A late carry between the counter's halves shows only while the count is exactly a multiple of 65,536,
+  // so the link is stalled until its count lands on target. Each try opens the gate for the next
+  // per_try descriptors and holds evt_ready low for a while. The first try measures how many cycles of
+  // the hold go uncounted (before the link backs up, less the stall cycles after the release), and the
+  // next try's hold makes up the rest.
+  task automatic stall_to(input int link, input logic [31:0] target, input int per_try, input int tries);
+    int hold = FIRST_HOLD;
+    int uncounted = -1;
+    logic [31:0] start;
+    for (int number = 0; number < tries && stall_count[link] != target; number++) begin
+      start = stall_count[link];
+      if (uncounted >= 0)
+        hold = int'(target - start) + uncounted;
+      if (hold < FIRST_HOLD)
+        fail($sformatf("link %0d is %0d stall cycles short of %0d, too few for another try", link,
+                       target - start, target));
+      if (next_desc[link] != gate[link])
+        fail($sformatf("link %0d still has gated descriptors before a stall try", link));
+      gate[link] += per_try;
+      evt_mode = READY_LOW;
+      repeat (hold) @(posedge clk);
+      evt_mode = READY_HIGH;
+      wait_idle(40);
+      uncounted = hold - int'(stall_count[link] - start);
+    end
+    if (stall_count[link] != target)
+      fail($sformatf("link %0d stalled for %0d cycles, not the %0d aimed at", link, stall_count[link], target));
   endtask
 
   task automatic wait_ready();
@@ -805,28 +958,40 @@ module tla_tb;
 
   // Resets
 
-  task automatic assert_clk_reset();
+  // With hold, a link whose burst is on the port keeps offering through the reset, and the word on the
+  // port must be taken after the initialization. If the last edge took the word, the next one is offered.
+  task automatic assert_clk_reset(input bit hold);
     rst_n = 1'b0;
+    rst_fall_time = $realtime;
     reset_marks++;
     reset_cycle = cycle;
     resets++;
     if (resets >= MAX_RESETS)
       fail("more clk resets than the case file allows");
     for (int link = 0; link < 4; link++) begin
-      desc_valid[link] = 1'b0;
-      accept_pending[link] = 1'b0;
+      if (hold && offer_burst[link]) begin
+        held[link] = 1'b1;
+        burst_left[link] = edge_taken[link] ? 1 : 0;
+      end else begin
+        desc_valid[link] = 1'b0;
+        edge_taken[link] = 1'b0;
+        offer_burst[link] = 1'b0;
+        burst_left[link] = 0;
+      end
+      for (int lane = 0; lane < 4; lane++)
+        burst_expect[link][lane] = 0;
       next_desc[link] = desc_first[link][resets];
       idle_left[link] = desc_gap(link, next_desc[link]);
     end
-    stop_all_bursts();
     first_lane_events();
     held_valid = 1'b0;
     drain_left = 0;
     reset_counts();
   endtask
 
+  // rst_n falls fall_ps after a rising edge of clk, or 0.3 ns after a falling edge when fall_ps is 0
   task automatic clk_reset(input int low_cycles, input int flags, input logic [11:0] address,
-                           input logic [31:0] wdata);
+                           input logic [31:0] wdata, input int fall_ps);
     logic [31:0] data;
     bit error;
     if (flags & TEST_MODE)
@@ -846,13 +1011,17 @@ module tla_tb;
           wait (apb_penable);
           @(posedge pclk);
           #1.0;
-          assert_clk_reset();
+          assert_clk_reset((flags & HOLD_OFFERS) != 0);
         end
       join
+    end else if (fall_ps > 0) begin
+      @(posedge clk);
+      #(real'(fall_ps) / 1000.0);
+      assert_clk_reset((flags & HOLD_OFFERS) != 0);
     end else begin
       @(negedge clk);
       #0.3;
-      assert_clk_reset();
+      assert_clk_reset((flags & HOLD_OFFERS) != 0);
     end
 
     if (flags & READS_IN_RESET) begin
@@ -864,9 +1033,12 @@ module tla_tb;
         fail("STATUS read during rst_n completed without pslverr");
     end
 
-    // Release at a falling edge of clk, so that the links offer in the first cycle
+    // Release at a falling edge of clk, so that the links offer in the first cycle. The wait starts at the
+    // next falling edge, because Verilator 5.046 misses the asynchronous reset in the design when a wait on
+    // rst_n is evaluated in the time step of its fall.
     release_cycle = reset_cycle + longint'(low_cycles);
     release_requested = 1'b1;
+    @(negedge clk);
     wait (rst_n);
     if (!(flags & NO_FIRST_ACCESS)) begin
       apb_access(1'b0, REG_STATUS, '0, data, error);
@@ -900,7 +1072,8 @@ module tla_tb;
     if (flags & TEST_MODE)
       test_mode = 1'b1;
 
-    // presetn falls delay clk cycles after the setup edge, during the setup or the access phase
+    // presetn falls delay clk cycles after the setup edge, during the setup or the access phase, or with
+    // AT_COMPLETION after pready rises, inside the pclk cycle that would complete the access
     if (flags & ACCESS_IN_FLIGHT) begin
       if ($realtime != apb_free_at)
         @(negedge pclk);
@@ -923,6 +1096,8 @@ module tla_tb;
       // The slave raises its request at the next edge
       if (flags & AFTER_REQUEST)
         @(posedge pclk);
+      if (flags & AT_COMPLETION)
+        wait (apb_pready === 1'b1);
     end
     repeat (delay) @(negedge clk);
     if (flags & SHORT_PULSE)
@@ -932,6 +1107,7 @@ module tla_tb;
     access_generation++;
     reset_marks++;
     presetn = 1'b0;
+    preset_fall_time = $realtime;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -1008,7 +1184,7 @@ module tla_tb;
       OP_APB_WRITE: apb_write_check(a[11:0], b, int'(d));
       OP_READOUT: readout(a, int'(b), int'(c), int'(d));
       OP_CHECK_COUNTERS: check_counters();
-      OP_CLK_RESET: clk_reset(int'(a), int'(b), c[11:0], d);
+      OP_CLK_RESET: clk_reset(int'(a), int'(b), c[11:0], d, int'(e));
       OP_PCLK_RESET: pclk_reset(int'(a), int'(b), int'(c), d[11:0], e);
       OP_DRAIN_CHECK: begin
         drain_left = int'(a);
@@ -1021,6 +1197,10 @@ module tla_tb;
       OP_BURST: start_burst(select, int'(a), int'(b), int'(c));
       OP_BURST_STOP: burst_left[select] = 0;
       OP_EPOCH_CHECK: epoch_check(a[0]);
+      OP_STALL_CHECK: stall_check(select, int'(b), int'(a[1:0]));
+      OP_STALL_READ: stall_read(select, int'(a[1:0]), int'(d));
+      OP_WAIT_STALL: wait_stall(select, int'(a));
+      OP_STALL_TO: stall_to(select, a, int'(b), int'(c));
       default: fail($sformatf("unknown command %0d", op));
     endcase
   endtask
@@ -1052,6 +1232,8 @@ module tla_tb;
     repeat (100) @(posedge clk);
     if (events_outstanding())
       fail("events of taken descriptors are missing at the end");
+    check_held();
+    stall_check(0, 0, 0);
     $display("checked %0d descriptors, %0d events, %0d readouts, %0d APB accesses", total_desc, total_events,
              total_readouts, total_accesses);
     $display("FIGURE cycles %0d", cycle);

@@ -4,9 +4,11 @@ import copy
 import os
 import sys
 import unittest
+from dataclasses import replace
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
+import gen_cases as g  # noqa: E402
 import tla_model as m  # noqa: E402
 
 # teid 0x00010000 mixes to key 0x01111111: lane 1, bearer set 0x44, tag 0x4444
@@ -308,7 +310,7 @@ class FlowCases(unittest.TestCase):
         self.assertEqual((out.flow_case, out.raised), ("retransmit", 4))
 
     def test_acknowledgements(self):
-        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, ack=0xFFFFFFF0, flags=m.SYN))
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, ack=0xFFFFFFF0, flags=m.SYN | m.ACK))
         self.assertEqual(self.flow().high_ack, 0xFFFFFFF0)
         self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=1, ack=0x10))
         self.assertEqual(self.flow().high_ack, 0x10)
@@ -370,6 +372,199 @@ class FlowCases(unittest.TestCase):
             out = self.lane.process(desc(seq=number + 1, flow=FLOW_F, tcp_seq=seq, length=10))
             self.assertEqual((out.raised, out.event.size), (2, min(size, 0xFFFF)), size)
             self.assertEqual(self.flow().hole_len, min(size, 0xFFFF))
+
+
+class AckField(unittest.TestCase):
+    def setUp(self):
+        self.lane = m.Lane(LANE)
+
+    def flow(self):
+        return self.lane.flows[8][0]
+
+    def test_new_flow_reads_ack_only_with_flag(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, ack=0x13572468, flags=m.SYN))
+        self.assertEqual(self.flow().high_ack, 0)
+        self.lane.process(desc(seq=2, flow=FLOW_G, tcp_seq=0, ack=0x13572468, flags=m.SYN | m.ACK))
+        self.assertEqual(self.lane.flows[9][0].high_ack, 0x13572468)
+
+    def test_first_ack_taken_from_zero(self):
+        # 0x9abc0000 is behind 0 in the 2^31 window and still replaces the 0 of no acknowledgement
+        steps = ((0x10000000, 0, m.SYN, 0, 0, 0),
+                 (0x10000001, 0, m.ACK, 0x9ABC0000, 0x9ABC0000, 0),
+                 (0x10000001, 500, m.ACK | m.PSH, 0x9ABC0000, 0x9ABC0000, 0),
+                 (0x100001F5, 500, m.ACK | m.PSH, 0x9ABC03E8, 0x9ABC03E8, 0),
+                 (0x100003E9, 0, m.ACK, 0x9ABC03E8, 0x9ABC03E8, 1),
+                 (0x100003E9, 0, m.ACK, 0x9ABC03E8, 0x9ABC03E8, 2))
+        for number, (tcp_seq, length, flags, ack, high_ack, dupacks) in enumerate(steps):
+            out = self.lane.process(desc(seq=number, flow=FLOW_F, tcp_seq=tcp_seq, length=length, flags=flags,
+                                         ack=ack))
+            self.assertEqual(out.raised, 0)
+            self.assertEqual((self.flow().high_ack, self.flow().dupack_count), (high_ack, dupacks), number)
+        self.assertEqual(self.flow().next_seq, 0x100003E9)
+
+    def test_rst_without_ack_is_no_duplicate(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0x5000, ack=0, flags=m.SYN))
+        out = self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=0x5001, ack=0, flags=m.RST))
+        self.assertEqual((out.flow_case, self.flow().dupack_count, self.flow().high_ack), ("in_order", 0, 0))
+
+    def test_duplicate_needs_ack_flag(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100, ack=0x40))
+        for seq, flags in ((2, 0), (3, m.PSH), (4, m.ACK)):
+            self.lane.process(desc(seq=seq, flow=FLOW_F, tcp_seq=100, ack=0x40, flags=flags))
+        self.assertEqual(self.flow().dupack_count, 1)
+
+    def test_ack_without_flag_leaves_zero(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, flags=m.SYN))
+        self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=1, length=10, ack=0x77, flags=m.PSH))
+        self.assertEqual(self.flow().high_ack, 0)
+        self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=11, length=10, ack=0x77, flags=m.PSH | m.ACK))
+        self.assertEqual(self.flow().high_ack, 0x77)
+
+
+class SynRestart(unittest.TestCase):
+    def setUp(self):
+        self.lane = m.Lane(LANE)
+
+    def flow(self):
+        return self.lane.flows[8][0]
+
+    def segments(self, gtp, start, count, direction, ack):
+        """count segments of 1,000 bytes from start, on contiguous GTP-U numbers from gtp"""
+        for number in range(count):
+            out = self.lane.process(desc(seq=gtp + number, flow=FLOW_F, tcp_seq=start + 1000 * number,
+                                         length=1000, ack=ack, flags=DATA, direction=direction))
+            self.assertEqual((out.flow_case, out.raised), ("in_order", 0))
+        return gtp + count
+
+    def connection(self, start, direction):
+        """SYN at start, four segments of 1,000 bytes and a FIN, on GTP-U numbers from 1"""
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=start, flags=m.SYN, direction=direction))
+        gtp = self.segments(2, start + 1, 4, direction, 0x5000)
+        self.lane.process(desc(seq=gtp, flow=FLOW_F, tcp_seq=start + 4001, ack=0x5000, flags=m.ACK | m.FIN,
+                               direction=direction))
+        self.assertEqual(self.flow().next_seq, (start + 4002) & m.MASK32)
+        return gtp + 1
+
+    def test_new_connection_downlink(self):
+        gtp = self.connection(0x80000000, 1)
+        out = self.lane.process(desc(seq=gtp, flow=FLOW_F, tcp_seq=0x40000000, flags=m.SYN, direction=1,
+                                     time=0x00300000))
+        self.assertEqual((out.flow_case, out.raised), ("restart", 0))
+        epoch = self.lane.bearers[BEARER_SET][0].epoch
+        self.assertEqual(self.flow(), m.Flow(valid=1, tag=8, next_seq=0x40000001, epoch=epoch, age=3))
+        self.segments(gtp + 1, 0x40000001, 6, 1, 0x6000)
+        entry = self.flow()
+        self.assertEqual((entry.next_seq, entry.high_ack, entry.retx_count), (0x40001771, 0x6000, 0))
+
+    def test_new_connection_uplink(self):
+        gtp = self.connection(0x10000000, 0)
+        out = self.lane.process(desc(seq=gtp, flow=FLOW_F, tcp_seq=0x30000000, flags=m.SYN))
+        self.assertEqual((out.flow_case, out.raised), ("restart", 0))
+        self.segments(gtp + 1, 0x30000001, 4, 0, 0x6000)
+        self.assertEqual((self.flow().hole_count, self.flow().hole_len), (0, 0))
+
+    def test_restart_clears_counters(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100, ack=0x10))
+        self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=300, length=100, ack=0x10))
+        self.lane.process(desc(seq=3, flow=FLOW_F, tcp_seq=0, length=100, ack=0x10))
+        self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=400, ack=0x10))
+        before = self.flow()
+        counts = (before.hole_count, before.hole_len, before.retx_count, before.dupack_count)
+        self.assertEqual(counts, (1, 200, 1, 1))
+        out = self.lane.process(desc(seq=5, flow=FLOW_F, tcp_seq=0x1234, ack=0x99, flags=m.SYN | m.ACK))
+        self.assertEqual((out.flow_case, out.raised), ("restart", 0))
+        self.assertEqual(self.flow(), m.Flow(valid=1, tag=8, next_seq=0x1235, high_ack=0x99))
+
+    def test_retransmitted_syn_and_syn_ack(self):
+        # The SYN carries junk in its acknowledgement field, which is not read without ACK
+        sent = ((FLOW_F, 8, m.SYN, 0x13572468, 0), (FLOW_G, 9, m.SYN | m.ACK, 0x70000001, 0x70000001))
+        for number, (flow, flow_set, flags, ack, high_ack) in enumerate(sent):
+            self.lane.process(desc(seq=2 * number, flow=flow, tcp_seq=0x0FFFFFFF, flags=flags, ack=ack))
+            entry = self.lane.flows[flow_set][0]
+            out = self.lane.process(desc(seq=2 * number + 1, flow=flow, tcp_seq=0x0FFFFFFF, flags=flags,
+                                         ack=ack))
+            self.assertEqual((out.flow_case, out.raised), ("restart", 0))
+            self.assertEqual(self.lane.flows[flow_set][0], entry)
+            self.assertEqual((entry.next_seq, entry.high_ack), (0x10000000, high_ack))
+
+    def test_syn_behind_only_ages(self):
+        self.lane.process(desc(seq=10, flow=FLOW_F, tcp_seq=0, flags=m.SYN))
+        self.lane.process(desc(seq=11, flow=FLOW_F, tcp_seq=1, length=1000, ack=0x10))
+        before = self.flow()
+        out = self.lane.process(desc(seq=10, flow=FLOW_F, tcp_seq=0, flags=m.SYN, time=0x00900000))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("behind", "skipped", 0))
+        self.assertEqual(self.flow(), replace(before, age=9))
+
+    def test_syn_takes_bearer_epoch(self):
+        self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100))
+        self.lane.process(desc(seq=3))
+        self.assertNotEqual(self.flow().epoch, self.lane.bearers[BEARER_SET][0].epoch)
+        out = self.lane.process(desc(seq=4, flow=FLOW_F, tcp_seq=0x9000, flags=m.SYN))
+        self.assertEqual(out.flow_case, "restart")
+        self.assertEqual(self.flow().epoch, self.lane.bearers[BEARER_SET][0].epoch)
+        # the next hole is radio loss again
+        out = self.lane.process(desc(seq=5, flow=FLOW_F, tcp_seq=0x9001 + 500, length=100))
+        self.assertEqual((out.raised, out.event.size), (2, 500))
+
+    def test_late_syn_without_gtp_sequence(self):
+        self.lane.process(desc(flow=FLOW_F, tcp_seq=0x100, flags=m.SYN))
+        self.lane.process(desc(flow=FLOW_F, tcp_seq=0x101, length=1000))
+        out = self.lane.process(desc(flow=FLOW_F, tcp_seq=0x100, flags=m.SYN))
+        self.assertEqual((out.flow_case, self.flow().next_seq), ("restart", 0x101))
+        out = self.lane.process(desc(flow=FLOW_F, tcp_seq=0x101 + 1000, length=1000))
+        self.assertEqual((out.flow_case, out.raised, self.flow().hole_len), ("hole", 0, 1000))
+
+    def test_syn_on_new_flow_is_no_restart(self):
+        out = self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, flags=m.SYN))
+        self.assertEqual(out.flow_case, "new")
+
+
+class HeldAtReset(unittest.TestCase):
+    """The word on each busy port when rst_n falls is processed first on the empty tables."""
+
+    def streams(self, case, words=1):
+        templates = {}
+        for link in range(m.LANES):
+            tunnel = g.Tunnel(case, link, link, 4 + link)
+            flow = tunnel.add_flow(8 + link)
+            case.send(link, g.packet(tunnel, 0x00500000, tunnel.take_gtp(), flow, flow.segment(600)))
+            record = ((flow.next_seq - 10) & m.MASK32, 0, m.ACK)
+            word = g.packet(tunnel, 0x00500000, None, flow, record, ack=(flow.ack - 5) & m.MASK32)
+            templates[link] = [word] * words
+        case.sync()
+        case.burst(templates)
+        return templates
+
+    def test_held_words_allocate_after_reset(self):
+        case = g.Case("held")
+        templates = self.streams(case)
+        held = case.clk_reset(3, g.HOLD_OFFERS, fall_ps=700)
+        self.assertEqual(held, [(link, templates[link][0]) for link in range(m.LANES)])
+        self.assertEqual(case.commands[-1] >> 144, 700)
+        for link, word in held:
+            lane, bearer_set, _ = m.bearer_index(word.teid, word.dir)
+            flow_set, flow_tag = m.flow_index(word.flow_id)
+            bearer = case.model.lanes[lane].bearers[bearer_set][0]
+            self.assertEqual((bearer.valid, bearer.seq_valid, bearer.next_seq), (1, 0, 0))
+            self.assertEqual(case.model.lanes[lane].flows[flow_set][0],
+                             m.Flow(valid=1, tag=flow_tag, next_seq=word.tcp_seq, high_ack=word.tcp_ack,
+                                    epoch=bearer.epoch, age=5))
+            self.assertEqual(g.held_entries(case, [(link, word)]),
+                             [(lane, 0, 0, bearer_set), (lane, 1, 0, flow_set)])
+        case.check_order_free()
+
+    def test_reset_without_hold_drops_every_word(self):
+        case = g.Case("dropped")
+        self.streams(case)
+        self.assertEqual(case.clk_reset(3), [])
+        self.assertFalse(any(entry.valid for lane in case.model.lanes for ways in lane.bearers
+                             for entry in ways))
+
+    def test_hold_needs_one_word_templates(self):
+        case = g.Case("two_words")
+        self.streams(case, words=2)
+        with self.assertRaises(AssertionError):
+            case.clk_reset(3, g.HOLD_OFFERS)
 
 
 class Allocation(unittest.TestCase):

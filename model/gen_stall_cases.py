@@ -5,14 +5,14 @@ import argparse
 import os
 import sys
 
-ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases as g  # noqa: E402
 import tla_model as m  # noqa: E402
 
-CASES = os.path.join(ROOT, "tests", "cases")
-HEADER = "// Written by eco/stall/gen_stall_cases.py, do not edit: run make stall-cases"
+ROOT = g.ROOT
+CASES = g.CASES
+HEADER = "// Written by model/gen_stall_cases.py, do not edit"
 
 REG_DESC_STALL = 0x070
 
@@ -197,7 +197,6 @@ BUILDERS = {
 
 
 def write(case):
-    g.CASES = CASES
     path = case.write()
     with open(path) as handle:
         lines = handle.read().split("\n")
