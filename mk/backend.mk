@@ -109,15 +109,11 @@ gds: lane-finish top-finish
 # Every view is read back once: the GDS in KLayout, and the LEF, Liberty,
 # netlists, SPEFs and SDCs in one OpenROAD session per level and corner,
 # with the func SDC at SS and TT and the shift SDC at FF. The restricted
-# list is read by the cell check on both hand-off netlists. Release 1.0
-# goes to build/handoff, and release 1.1, the same lane with the ECO's top,
-# to build/handoff_1.1.
+# list is read by the cell check on both hand-off netlists.
 HANDOFF_READS := SS:func TT:func FF:shift
-HANDOFF_STALL_DIR = $(BUILD)/handoff_1.1
 .PHONY: handoff-views
-handoff: gds lane-abstract stall-finish
+handoff: gds lane-abstract
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_DIR=$(TOP_DIR)
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_STALL_DIR) HANDOFF_TOP_DIR=$(STALL_DIR)
 
 handoff-views:
 	rm -rf $(HANDOFF_DIR)

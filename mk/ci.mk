@@ -4,13 +4,11 @@
 
 ci: ci-signoff model-test ci-selftests ci-flow check-floorplan ci-early
 
-# The release 1.1 top is judged on the patched copy of the RTL and bench,
-# and the 1 GHz grade on its own copy
-ci-signoff: stall-src grade-src
+# The 1 GHz grade's top is judged on its patched copy of the RTL
+ci-signoff: grade-src
 	signoff lock
 	signoff run signoff/tla_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_lane
 	signoff run signoff/tla_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top
-	signoff run signoff/tla_top_stall.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_top_stall
 	signoff run signoff/tla_lane_1000.toml --only lock,design -j 8 --out $(BUILD)/signoff/ci_lane_1000
 	signoff run signoff/tla_top_1000.toml --only lock,design -j 8 --out $(BUILD)/signoff/ci_top_1000
 

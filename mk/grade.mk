@@ -1,16 +1,27 @@
 # Release 1.2: the 1 GHz grade, tla_lane_1000 and tla_top_1000
 # The lane is built from rtl/ and the top from a copy of the RTL with the
-# 1.1 patch and then the grade's own patch applied. Both run through the same
-# flow scripts as the 900 MHz grade, in their own build folders and with the
-# grade's constraints.
+# grade's own patch applied. Both run through the same flow scripts as the
+# 900 MHz grade, in their own build folders and with the grade's constraints.
 
 GRADE_LANE_DIR := $(BUILD)/tla_lane_1000
 GRADE_TOP_DIR := $(BUILD)/tla_top_1000
 GRADE_SRC := $(GRADE_TOP_DIR)/src
-# The 1.1 patches first, then the grade's own
-GRADE_PATCHES := $(sort $(wildcard eco/stall/*.patch)) $(sort $(wildcard grade/1000/*.patch))
+GRADE_PATCHES := $(sort $(wildcard grade/1000/*.patch))
 
 .PHONY: grade-src grade-synth
+
+# $(call patched_copy,folder,patches): rtl/ and tb/ copied to the folder with
+# the patches applied in order. No fuzz is allowed, so that a patch that no
+# longer fits its base stops the build.
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do \
+	  patch -p1 -s -F 0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	done
+	touch $(1)/patched
+endef
 
 grade-src: $(GRADE_SRC)/patched
 

@@ -34,16 +34,15 @@ checks-final: gds
 	$(MAKE) --no-print-directory check-floorplan-top
 
 # Two phases of two jobs each. The lane's sign-off (4 jobs) runs beside the
-# top's flow (8 threads), which goes on to the release 1.1 ECO. Then the two
-# tops' sign-off runs (8 jobs each) come first, and the hand-off reads and
-# the own checks (4 threads each) follow. Every step runs to its end (-k),
-# and the target fails if any of them failed. A SIGNOFF OPEN counts as run,
-# since its misses stand in signoff/pending.
+# top's flow (8 threads). Then the top's sign-off (8 jobs) runs beside the
+# hand-off reads and the own checks (4 threads each). Every step runs to its
+# end (-k), and the target fails if any of them failed. A SIGNOFF OPEN counts
+# as run, since its misses stand in signoff/pending.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-lane gds stall-finish || { status=1; echo "make signoff: the lane's sign-off or the flow failed"; }; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-stall handoff checks-final checks-stall \
-	  || { status=1; echo "make signoff: a top's sign-off, the hand-off or the checks failed"; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-lane gds || { status=1; echo "make signoff: the lane's sign-off or the flow failed"; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top handoff checks-final \
+	  || { status=1; echo "make signoff: the top's sign-off, the hand-off or the checks failed"; }; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step ran"; fi; \
 	exit $$status
 

@@ -1,6 +1,7 @@
 # Release 1.1: link stall counters, an ECO on the routed 1.0 top
-# The 1.0 RTL and testbench stay as they are. The change is a patch in
-# eco/stall/ that is applied to a copy here.
+# The stall counters are now part of rtl/, so make no longer includes this
+# file. It and the rest of eco/stall/ build release 1.1 at commit a1a1176,
+# where it stood in mk/ and the ECO patched a copy of the 1.0 RTL here.
 
 STALL_DIR := $(BUILD)/tla_top_stall
 STALL_SRC := $(STALL_DIR)/src
@@ -10,18 +11,6 @@ STALL_PATCHES := $(sort $(wildcard eco/stall/*.patch))
 
 stall-src: $(STALL_SRC)/patched
 
-# $(call patched_copy,folder,patches): rtl/ and tb/ copied to the folder with
-# the patches applied in order. No fuzz is allowed, so that a patch that no
-# longer fits its base stops the build.
-define patched_copy
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp -r rtl tb $(1)/
-	for patch in $(2); do \
-	  patch -p1 -s -F 0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
-	done
-	touch $(1)/patched
-endef
 
 $(STALL_SRC)/patched: $(sort $(wildcard rtl/*.sv)) tb/tla_tb.sv $(STALL_PATCHES)
 	$(call patched_copy,$(STALL_SRC),$(STALL_PATCHES))
