@@ -309,12 +309,16 @@ model test or flow run that covers the finding.
        four links address four different lanes in every cycle.
      - ``workload``; ``make skid-sweep``
    * - C11
-     - ``desc_ready`` is a register with a synchronous reset, so a fall of
-       ``rst_n`` just before an edge can leave it high for one more cycle.
-     - minor
-     - The interface promises no ``desc_ready`` from the second rising edge
-       after ``rst_n`` falls.
-     - ``clk_reset``
+     - ``desc_ready`` is a register with a synchronous reset from the reset
+       synchronizer, so after a fall of ``rst_n`` it is still high at the
+       first edge, and the descriptor taken there is cleared from the port
+       register and lost (80 in 20 resets with every link busy).
+     - serious
+     - ``desc<i>_ready`` and ``evt_valid`` are their registers ANDed with
+       the synchronizer's output, and ``apb_pready`` likewise on ``pclk``,
+       so none is high at an edge that finds its domain in reset, the first
+       edge included.
+     - ``clk_reset``, ``pclk_reset``
    * - C12
      - Sizes and floorplan figures in the plan were those of an older lane
        outline and of ``SKID_DEPTH`` 2, and the die formula did not give the

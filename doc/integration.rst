@@ -92,12 +92,15 @@ hands its credits to the top, and ``desc<i>_ready`` stays low until every
 lane has done so.
 APB accesses that need ``clk`` complete with ``apb_pslverr`` until
 ``STATUS.ready`` reads 1, so the host polls ``STATUS`` after a reset.
+``desc<i>_ready`` and ``evt_valid`` are each a register ANDed with the
+synchronizer's output, and ``apb_pready`` likewise on ``pclk``, so each
+falls with its reset pin and no transfer is taken at the first edge of a
+reset.
 
-Release 1.1 adds a stall counter for each link, ``DESC_STALL<i>`` at
-0x070 + 4i, which counts the cycles in which ``desc<i>_valid`` is high and
-``desc<i>_ready`` low.
-The counters are cleared by ``rst_n`` alone and count the lanes'
-initialization as well, because ``desc<i>_ready`` is low throughout it.
+The stall counters ``DESC_STALL<i>`` at 0x070 + 4i count the cycles in which
+``desc<i>_valid`` is high and ``desc<i>_ready`` low.
+They are cleared by ``rst_n`` alone and count the lanes' initialization as
+well, because ``desc<i>_ready`` is low throughout it.
 In release 1.0 these words are unmapped and answer with ``apb_pslverr``.
 
 ``presetn`` is synchronized on ``pclk``, and a second synchronizer brings it
@@ -108,6 +111,8 @@ start in the first ``pclk`` cycle after release.
 
 In func mode each reset pin is bounded by a maximum delay of 1,111 ps with
 no hold check, which keeps the spread of assertion within one ``clk`` period.
+The same bound, less the 450 ps output budget, holds from ``rst_n`` to
+``desc<i>_ready`` and ``evt_valid``.
 
 Port budgets
 ------------
@@ -165,21 +170,23 @@ The APB clock
 
 ``pclk`` is asynchronous to ``clk`` and runs at 100 MHz.
 Apart from ``ID``, every register lives in the ``clk`` domain and is reached
-through a request and acknowledge handshake.
-Request and acknowledge are toggles, each through a two-stage ``tla_sync2``
-into the other domain.
-The request bank (address word, data, write flag and token) is loaded before
-the request toggles and held until the acknowledge returns, and the response
-is held the same way on the ``clk`` side.
+through a four-phase request and acknowledge handshake, not through toggles.
+Each of the two signals passes a two-stage ``tla_sync2`` into the other
+domain.
+``request`` rises with the request bank (address word, data, write flag and
+token) loaded, and falls when the acknowledge arrives.
+``acknowledge`` rises at the ``clk`` edge that loads the response bank, and
+falls once the synchronized request is low.
+Each bank is held from its handshake signal's rise until the other side has
+answered.
 In func mode each direction between the clocks has a maximum delay of
 1,111 ps with clock latency ignored, and hold between them is false.
-The bound keeps the held data within one ``clk`` period of the request, so
-it is stable when the synchronized toggle acts.
+A bank's path is thus bounded to 1,111 ps, while its handshake signal passes
+two flops of the receiving clock, so the bank is stable when it is taken.
 In shift mode the bound is one shift period, since the flops load SI and no
 chain crosses between the clocks.
-In the testbench at 900 and 100 MHz a register access held ``apb_pready``
-low for at most 4 ``pclk`` cycles and a readout for at most 6, and the first
-access after a reset took up to 8.
+The wait states that the handshake costs are given in the interface (APB
+registers).
 
 Test
 ----
@@ -359,8 +366,8 @@ The 1 GHz grade
 ---------------
 
 Release 1.2 is a second speed grade of the same block for a chip whose
-header parser runs at 1 GHz. It has the function and the ports of release
-1.1 (with the link stall counters), the same outline, pins, floorplans,
+header parser runs at 1 GHz. It has the function and the ports of the
+900 MHz grade, the same outline, pins, floorplans,
 grids and budgets at the top's ports, and it is built again from synthesis
 at 1.000 ns at SS as ``tla_top_1000`` with four instances of
 ``tla_lane_1000``. The module names stay ``tla_top`` and ``tla_lane``, so
@@ -371,7 +378,7 @@ the hand-off views keep their names, and the folder tells the grades apart.
    :widths: 30 35 35
 
    * - item
-     - 900 MHz grade (1.0, 1.1)
+     - 900 MHz grade
      - 1 GHz grade (1.2)
    * - ``clk`` at SS
      - 1.111 ns
@@ -380,7 +387,7 @@ the hand-off views keep their names, and the folder tells the grades apart.
      - 500 ps in, 450 ps out, 5 ns, 10 ns
      - the same
    * - hand-off folder
-     - ``build/handoff/``, ``build/handoff_1.1/``
+     - ``build/handoff/``
      - ``build/handoff_1.2/``
    * - lane's ``rec_ready`` budget (inside the block)
      - 450 ps
@@ -395,7 +402,7 @@ the hand-off views keep their names, and the folder tells the grades apart.
 Inside the top, each ingress has one skid slot more than ``SKID_DEPTH``
 (five instead of four), so that the crossbar's grant no longer reaches a
 clock gate enable. Nothing changes at the ports: ``desc_ready`` follows the
-same count, and every port cycle is as in release 1.1.
+same count, and every port cycle is as in the 900 MHz grade.
 
 The grade closes timing with SLVT logic and, where a path needs them, LVT
 flops and clock gates, which the restricted list allows. SLVT cells draw

@@ -269,7 +269,7 @@ the entry.
      - holes opened
    * - ``high_ack``
      - 95:64
-     - highest acknowledgement number
+     - highest acknowledgement number, 0 while none has been seen
    * - ``hole_len``
      - 111:96
      - bytes still missing in the open hole, saturated at 65,535; 0 means no
@@ -341,20 +341,34 @@ For a bearer that hits, the descriptor is in exactly one of these states.
        ``next_seq`` stays
 
 ``age`` becomes ``now`` in every case.
+A sender that restarts its numbering is not followed: its packets are behind
+until they come within 32,767 of ``next_seq``, and the TCP rows of its flows
+are skipped meanwhile.
 
 Flow update
 ~~~~~~~~~~~
 
 The flow table is used only when ``tcp_valid`` is set.
 The segment's length in sequence space is ``L = tcp_len + SYN + FIN``.
-A new flow takes ``next_seq = tcp_seq + L``, ``high_ack = tcp_ack`` and the
-bearer's ``epoch``.
+The acknowledgement field is read only when ``tcp_flags.ACK`` is set.
+A new flow takes ``next_seq = tcp_seq + L``, the bearer's ``epoch``, and
+``high_ack = tcp_ack`` when ACK is set, else 0.
 Wherever a flow takes the bearer's ``epoch``, for a new flow and in every row
 below, it is the value after this descriptor's bearer update.
 
 For a flow that hits while the bearer state is behind, only ``age`` changes.
 The TCP rows are not evaluated, because a late GTP-U packet carries a segment
 that the flow has usually passed already.
+
+A SYN that hits while the bearer state is not behind starts the flow again.
+The entry becomes that of a new flow with the same tag, as above and under
+Lookup and allocation, its counters included, and the flow raises no event.
+A transport gap of the same descriptor is still reported.
+A new connection on the same addresses and ports is therefore followed from
+its SYN, and a retransmitted SYN or SYN-ACK leaves the flow as it was.
+A SYN that arrives after later segments of its own connection, on a bearer
+whose packets have ``gtp_s`` clear, moves ``next_seq`` back, so the next
+segment shows as a hole.
 
 Otherwise, with ``E = next_seq``, ``S = tcp_seq`` and ``dS = S - E``:
 
@@ -394,11 +408,14 @@ the hole can be taken for a fill.
 A new hole replaces an open one, so a later retransmission into the older
 hole is reported as an after-tap retransmit.
 
-When ``tcp_flags.ACK`` is set, ``high_ack`` becomes ``tcp_ack`` if that is
-ahead of it.
-``dupack_count`` is incremented when ``tcp_ack`` equals ``high_ack`` as it
-was before this descriptor, ``tcp_len`` is 0 and neither SYN nor FIN is set.
-The ACK flag is not required for this.
+When ACK is set, ``high_ack`` becomes ``tcp_ack`` if that is ahead of it or
+if ``high_ack`` is 0.
+``dupack_count`` is incremented when ACK is set, ``tcp_ack`` equals
+``high_ack`` as it was before this descriptor, ``tcp_len`` is 0 and neither
+SYN nor FIN is set.
+Because 0 also stands for no acknowledgement, a flow whose highest
+acknowledgement is exactly 0 takes the next one even when it is behind, and
+a flow that has seen none counts a pure acknowledgement of 0 as a duplicate.
 ``age`` becomes ``now``.
 
 Epochs
@@ -441,11 +458,10 @@ Because 85 is odd, the counter still runs through all 256 values.
 
 The counter's value at an allocation depends on the order in which the
 crossbar grants links, which is free.
-The value of an ``epoch`` is therefore free as well, and only whether a
-flow's ``epoch`` equals its bearer's is defined.
-A readout check must not compare the ``epoch`` fields with expected values,
-although it may compare a flow's ``epoch`` with its bearer's where both have
-been read.
+An epoch's value is defined where every bearer allocation of the lane since
+the ``clk`` reset came from one link, or from links separated by the idle
+periods under Readout.
+Elsewhere only whether a flow's ``epoch`` equals its bearer's is defined.
 
 When allocations from different links meet in one lane, their grant order
 also decides which of them draws which value.
@@ -505,6 +521,8 @@ A hole after a gap only moves the flow on, because the gap has already been
 reported.
 An event whose class is disabled in ``CLASS_EN`` is not sent, while the
 tables are updated as usual.
+``CLASS_EN`` acts when the lane raises an event, so events raised before a
+write are still sent.
 
 Readout
 ~~~~~~~
@@ -526,23 +544,28 @@ before the write of ``RDO_CMD`` starts.
 The readout then returns the entry as every descriptor accepted before it
 has left it.
 Otherwise it returns the entry as it stood before or after any one of the
-descriptors of its lane that were accepted before the write completed.
+descriptors of its lane that were accepted before the write completed, but
+never from before a descriptor whose event left before the write started,
+nor older than the state that an earlier readout returned.
 
 APB registers
 -------------
 
 The slave is APB3 on ``pclk``.
 Every register except ``ID`` lives in the ``clk`` domain, so an access to it
-takes a request and acknowledge handshake across the clock boundary and
-holds ``apb_pready`` low for some ``pclk`` cycles.
-In the testbench runs at 900 MHz and 100 MHz, a register access held it low
-for at most 4 cycles and a readout (a write of ``RDO_CMD``) for at most 6, and
-the testbench checks both bounds.
-The first access after a reset of either domain can take longer, because it
-may wait for the abandoned request, and took up to 8 cycles there.
+takes a request and acknowledge handshake across the clock boundary.
+A register access has at most 4 wait states (access-phase cycles with
+``apb_pready`` low) and a readout (a write of ``RDO_CMD``) at most 6, at any
+phase between the two clocks.
+An unmapped access, a write of a read-only register and a read of ``ID``
+have none.
+The first access after a reset (every access from the fall of ``rst_n`` or
+``presetn`` until one completes with ``STATUS.ready`` at 1) can take up to 8.
 An access completes with ``apb_pslverr`` high and without effect when the
-address is unmapped, when it writes a read-only register, or when the
-``clk`` domain is in reset or initializing (``STATUS.ready`` is 0).
+address is unmapped, when it writes a read-only register, or when it needs
+the ``clk`` domain (every register but ``ID``) while that domain is in reset
+or initializing (``STATUS.ready`` is 0).
+``pclk`` may stop while ``clk`` runs, and accesses resume when it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -568,14 +591,15 @@ address is unmapped, when it writes a read-only register, or when the
      - ``CREDITS``
      - RO
      - bits 5k+4:5k hold the credits that the top holds for lane ``k``; 16
-       for every lane whenever the analyzer is idle and the evt port drained
+       for every lane when no descriptor was accepted and ``evt_valid``
+       stayed low for the 40 ``clk`` cycles before the read
    * - 0x010
      - ``RDO_CMD``
      - RW
      - a write starts a readout and completes when the entry has been
        captured: bit 0 table (0 bearer, 1 flow), bit 1 way, bits 9:2 set
        (bits 8:2 for the flow table, bit 9 ignored), bits 13:12 lane.
-       A read returns the last command
+       A read returns bits 13:0 of the last write, and 0 above
    * - 0x014 to 0x020
      - ``RDO_DATA0`` to ``RDO_DATA3``
      - RO
@@ -596,6 +620,11 @@ address is unmapped, when it writes a read-only register, or when the
      - cycles in which link ``i`` stalled, modulo 2^32 (release 1.1, see
        Link stall counters)
 
+Bits that the table does not name read as 0, and writes to them are ignored.
+Every counter trails its port by up to three ``clk`` cycles, so a read
+returns a count between those at the setup phase and at the completion of
+the access.
+
 Link stall counters
 ~~~~~~~~~~~~~~~~~~~
 
@@ -614,11 +643,7 @@ For example, if ``desc0_valid`` is high from the release of ``rst_n`` and
 the descriptor is taken at the n-th rising edge that finds ``rst_n`` high,
 ``DESC_STALL0`` counts edges 3 to n - 1, which is n - 3 cycles.
 
-The counts trail the ports by up to three ``clk`` cycles, which is less than
-any access takes to reach the ``clk`` domain.
-A read therefore returns the exact count when the link does not stall from
-the setup phase of the access until it completes, so the host reads the
-counts once traffic has stopped.
+The host reads exact counts once traffic has stopped.
 A write to ``DESC_STALL<i>`` completes with ``apb_pslverr`` and no effect,
 as for every read-only register, and an access while ``STATUS.ready`` is 0
 completes with ``apb_pslverr``, as for every ``clk`` register.
@@ -637,28 +662,36 @@ Resets and initialization
 
 ``rst_n`` and ``presetn`` can be asserted alone, in any order, at any time.
 
-From the second rising edge of ``clk`` after ``rst_n`` falls until the
-initialization after it has finished, no ``desc<i>_ready`` or ``evt_valid``
-is high.
-These registers are reset synchronously from a reset synchronizer that
-asserts asynchronously, so the first edge can come too soon for them.
+No ``desc<i>_ready`` or ``evt_valid`` is high at a rising edge of ``clk``
+that finds ``rst_n`` low, the first edge after its fall included, nor until
+the initialization after it has finished.
+Each of these ports is a register ANDed with the output of the reset
+synchronizer, which asserts asynchronously, so the port falls with
+``rst_n`` and an event that ``evt_valid`` offered then is withdrawn.
 The synchronizer releases after two edges, so the ``clk`` reset ends at the
 second rising edge of ``clk`` that finds ``rst_n`` high, and the ``clk``
 domain runs from the third.
-Descriptors and events in flight are lost, the tables are invalidated,
-``CLASS_EN`` returns to 0xF and every counter to 0.
-Each lane writes an invalid entry to all 128 rows of its macros, which takes
-128 cycles, and then hands its 16 credits to the top.
+Descriptors and events in flight are lost and the tables are invalidated.
+``CLASS_EN`` returns to 0xF, and every counter, ``RDO_CMD`` and
+``RDO_DATA0`` to ``RDO_DATA3`` to 0.
+Each lane writes an invalid entry (all bits 0) to all 128 rows of its
+macros, which takes 128 cycles, and then hands its 16 credits to the top.
 ``desc<i>_ready`` rises and ``STATUS.ready`` reads 1 once every lane has done
 so.
+``desc<i>_ready`` is first high at the 144th rising edge of ``clk`` that
+finds ``rst_n`` high.
 Because every access to a ``clk`` register fails until then, the host polls
 ``STATUS`` until a read completes without error.
 An APB access that is under way when ``rst_n`` falls, or that needs the
 ``clk`` domain while it is in reset or initializing, completes with
 ``apb_pslverr``.
+An access that completes within four ``pclk`` cycles after ``rst_n`` falls
+may complete without ``apb_pslverr``.
 
 ``presetn`` returns only the APB slave to idle.
 Configuration, counters, tables and traffic are not touched.
+``apb_pready`` is low at every rising edge of ``pclk`` that finds ``presetn``
+low, by the same AND with its reset synchronizer.
 An access in progress is abandoned, and whether a write that was cut off
 took effect is free.
 A readout issued before the reset is discarded when it returns, and the
@@ -678,7 +711,8 @@ Ordering and contention
    * - descriptors of one link
      - taken and processed in order
    * - descriptors of one TEID on different links
-     - processed in crossbar grant order, which is free
+     - processed in crossbar grant order, which is free; each lane's
+       crossbar grants round robin among the links that request it
    * - back-to-back descriptors of one key, or of one set with different
        keys, including allocation and eviction
      - each sees the result of every earlier descriptor of its lane, as if
@@ -703,7 +737,8 @@ Ordering and contention
    * - events of one lane
      - leave in the order of their descriptors
    * - events of different lanes
-     - interleaved in merge grant order, which is free
+     - interleaved in merge grant order, which is free; the merge grants
+       round robin among the lanes that have a record
 
 Latency and rate
 ----------------
@@ -714,8 +749,16 @@ Every link sustains one descriptor per clock, independent of ``SKID_DEPTH``,
 while in every cycle the four links address four different lanes, as in the
 testbench's workload case.
 When lanes are chosen at random, descriptors of different links meet in one
-lane and block the descriptors behind them, so the rate falls below one per
-clock.
+lane and block the descriptors behind them.
+With a uniformly random lane for each descriptor and all four links busy,
+each link then takes about 0.655 descriptors per clock at every
+``SKID_DEPTH`` from 1 to 4, the head-of-line limit of one queue per input
+for four inputs (Karol, Hluchyj and Morgan, "Input Versus Output Queueing on
+a Space-Division Packet Switch", Table I).
+That is about 589 M descriptors/s per link, below the 595 M frames/s of
+64-byte frames on 400GbE and above the 532 M/s of the smallest GTP-U packet
+with an inner IPv4 header (74 bytes).
+The testbench does not measure this figure.
 The evt port sustains one event per clock.
 
 Lane ports

@@ -1564,8 +1564,7 @@ Flops and clock gates are not SLVT, and the whole budget goes to logic.
 The 1 GHz grade
 ---------------
 
-Release 1.2 builds the design of release 1.1 a second time at 1.000 ns at
-SS, as the levels ``tla_lane_1000`` and ``tla_top_1000`` (module names stay
+Release 1.2 builds the design a second time at 1.000 ns at SS, as the levels ``tla_lane_1000`` and ``tla_top_1000`` (module names stay
 ``tla_lane`` and ``tla_top``). Corners, OCV, uncertainty, the port budgets of
 the top, the restricted list, the outlines and floorplans, the layers, the
 grids and the IR split are those of the 900 MHz grade, which stays as
@@ -1579,14 +1578,14 @@ released.
      - 900 MHz grade
      - 1 GHz grade
    * - levels
-     - ``tla_lane``, ``tla_top``, ``tla_top_stall`` (ECO)
+     - ``tla_lane``, ``tla_top``
      - ``tla_lane_1000``, ``tla_top_1000``
    * - RTL of the lane
      - ``rtl/``
      - ``rtl/``
    * - RTL of the top
-     - ``rtl/`` with ``eco/stall/rtl.patch``
-     - the same, then ``grade/1000/rtl.patch``, synthesized whole
+     - ``rtl/``
+     - ``rtl/`` with ``grade/1000/rtl.patch``
    * - constraints the flow times
      - func with ``scan_en`` and ``test_mode`` free
      - func with both at 0, shift rounds at 10 ns
@@ -1612,7 +1611,7 @@ the slot at the write pointer is always free, and it takes the port
 register's descriptor in every cycle in which the port register holds one.
 The grant decides only whether the write pointer moves. The count that
 drives ``desc_ready`` and the order and timing at every port are as in
-release 1.1, so the 1.1 testbench runs unchanged on the grade.
+the 900 MHz grade, so its testbench runs unchanged on the grade.
 
 Lane port budgets at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,17 +61,17 @@ reason = "the widest writable field is RDO_CMD at 14 bits, so write data above b
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request", "u_apb.acknowledge"]
-reason = "request and acknowledge are toggles, each through a two-stage tla_sync2 into the other domain"
+reason = "request and acknowledge form a four-phase handshake, each through a two-stage tla_sync2 into the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_token", "u_apb.request_data", "u_apb.request_word"]
-reason = "the request bank is loaded before the request toggles and held until the acknowledge returns, and the clk side takes it on the synchronized toggle"
+reason = "the request bank is loaded when request rises and held until the acknowledge returns, and the clk side takes it on the synchronized request; its path is bounded to 1,111 ps while request passes two clk flops"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.response_error", "u_apb.response_data"]
-reason = "the response is held in the clk domain from before the acknowledge toggles until the next request, and the pclk side takes it on the synchronized acknowledge"
+reason = "the response bank is loaded at the clk edge at which acknowledge rises and held until the request falls, and the pclk side takes it on the synchronized acknowledge; its path is bounded to 1,111 ps while acknowledge passes two pclk flops"
 
 # Resets
 [[crossing]]
