@@ -12,6 +12,8 @@ specification was changed where the case held.
 The sections of the plan on release 1.1 (rows E1 to E3) and on the 1 GHz
 grade (rows F1 to F4) were reviewed the same way, and row G1 is the grade's
 change to the RTL, decided from the trial run G1.
+Rows H1 and H2, and the present form of C11, are faults of release 1.1 that
+tests at the ports of ``tla_top`` showed at ``SKID_DEPTH`` 4 and 1.
 The last column names the bench run (``+test=NAME`` of ``tb/tla_tb.sv``),
 model test or flow run that covers the finding.
 
@@ -434,3 +436,28 @@ model test or flow run that covers the finding.
        of ``tla_top_1000`` and five hand-made mutants of the ingress, of
        which the one without ``port_valid`` in the enable survives because
        it changes only power (run G2); sign-off slack of ``tla_top_1000``
+   * - H1
+     - A flow first seen at a SYN (ACK clear, ``tcp_ack`` 0) took
+       ``high_ack`` 0, and every later acknowledgement in the upper half of
+       the space lay behind it, so ``high_ack`` never moved and no duplicate
+       was counted. A RST with ACK clear and ``tcp_ack`` 0 counted as a
+       duplicate.
+     - serious
+     - The acknowledgement field is read only with ACK set. A new flow
+       takes ``high_ack`` 0 without ACK, 0 stands for no acknowledgement,
+       and the next one is taken whatever its distance. A duplicate needs
+       ACK.
+     - ``directed`` phase 9 (readouts give ``high_ack`` 0x9abc03e8 and
+       ``dupack_count`` 2, and 0 after the RST); model tests ``AckField``
+   * - H2
+     - A new connection on a reused flow id was compared with the old
+       connection's ``next_seq``, so its segments raised after-tap
+       retransmits until its sequence passed the old one, or its SYN a
+       65,535-byte hole.
+     - serious
+     - A SYN that hits while the bearer is not behind starts the flow again
+       as a new flow, with no flow event. A SYN of the same connection that
+       arrives after its later segments on a bearer without GTP-U numbers
+       moves the flow back, which the interface states.
+     - ``directed`` phase 9 (cases a, b and retransmitted SYN and SYN-ACK);
+       model tests ``SynRestart``
