@@ -111,7 +111,7 @@ start in the first ``pclk`` cycle after release.
 
 In func mode each reset pin is bounded by a maximum delay of 1,111 ps with
 no hold check, which keeps the spread of assertion within one ``clk`` period.
-The same bound, less the 450 ps output budget, holds from ``rst_n`` to
+The bound also covers the paths from ``rst_n`` through its synchronizer to
 ``desc<i>_ready`` and ``evt_valid``.
 
 Port budgets
