@@ -113,6 +113,13 @@ if {$step eq "global"} {
   set_case_analysis 0 $scan_controls
   repair_timing -setup -setup_margin 10 -repair_tns 100
   if {[info exists ::flow_scan_free]} { unset_case_analysis $scan_controls }
+
+  # Hold once more where that repair broke it
+  # Its threshold voltage swaps also speed up hold buffers, such as one on a
+  # descriptor valid input that a stall flop shares with setup paths.
+  if {[sta::worst_slack -min -scene FF] < 0.0} {
+    repair_timing -hold -hold_margin [dict get {tla_lane 8 tla_top 2} $level]
+  }
   global_route -start_incremental
   detailed_placement -max_displacement {100 100}
   tee -variable route_log {
