@@ -12,7 +12,7 @@ TOP_BELOW = EXTRA_LIBS_SS=$(ABSTRACT_DIR)/tla_lane_SS.lib EXTRA_LIBS_FF=$(ABSTRA
 TOP_BELOW_FILES = $(ABSTRACT_DIR)/tla_lane_SS.lib $(ABSTRACT_DIR)/tla_lane_FF.lib
 
 .PHONY: lane-cts lane-global-route lane-route lane-eco lane-finish
-.PHONY: top-cts top-global-route top-route top-eco top-eco-shift top-eco-last top-finish gds handoff
+.PHONY: top-cts top-global-route top-route top-eco top-eco-shift top-eco-last top-eco-setup top-finish gds handoff
 
 # tla_lane
 
@@ -94,14 +94,23 @@ top-eco-last: top-eco-shift
 	    $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_4_eco.spef,\
 	  SDC=constraints/tla_top.shift.sdc ROUTE_THREADS=$(ROUTE_THREADS) $(TOP_BELOW) EXTRA_LIBS_TT=$(ABSTRACT_DIR)/tla_lane_TT.lib)
 
+# Setup by threshold voltage swaps on the last round's database and
+# extraction, timed in the functional mode as sign-off does
+top-eco-setup: top-eco-last
+	$(call stage,$@,$(TOP_DIR),flow/eco_setup.tcl,$(TOP_DIR)/5_6_setup.odb $(TOP_DIR)/reports/eco_setup_summary.txt,\
+	  $(KIT) flow/eco_common.tcl $(CELL_LIST) $(TOP_FUNC_SDC) constraints/common.sdc $(TOP_BELOW_FILES) \
+	    $(ABSTRACT_DIR)/tla_lane_TT.lib $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/5_5_eco.spef,\
+	  SDC=$(TOP_FUNC_SDC) START_ODB=$(TOP_DIR)/5_5_eco.odb START_SPEF=$(TOP_DIR)/5_5_eco.spef CELL_LIST=$(CELL_LIST) \
+	    $(TOP_BELOW) EXTRA_LIBS_TT=$(ABSTRACT_DIR)/tla_lane_TT.lib)
+
 # The top's GDS takes in the lane's
-top-finish: top-eco-last lane-finish
+top-finish: top-eco-setup lane-finish
 	$(call stage,$@,$(TOP_DIR),flow/finish.tcl,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def \
 	    $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds $(foreach corner,$(CORNERS),$(TOP_DIR)/6_final_$(corner).spef) \
 	    $(TOP_DIR)/reports/final_summary.txt $(TOP_DIR)/reports/final.png,\
 	  $(KIT) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(ABSTRACT_DIR)/tla_lane.lef $(LANE_DIR)/6_final.gds \
-	    $(TOP_DIR)/5_5_eco.odb,\
-	  SDC=$(TOP_SDC) ECO_ODB=$(TOP_DIR)/5_5_eco.odb $(TOP_BELOW) QT_QPA_PLATFORM=offscreen)
+	    $(TOP_DIR)/5_6_setup.odb,\
+	  SDC=$(TOP_SDC) ECO_ODB=$(TOP_DIR)/5_6_setup.odb $(TOP_BELOW) QT_QPA_PLATFORM=offscreen)
 
 gds: lane-finish top-finish
 
