@@ -60,7 +60,7 @@ GRADE_VARS = LANE_DIR=$(GRADE_LANE_DIR) TOP_DIR=$(GRADE_TOP_DIR) \
 
 GRADE_STAGES := lane-floorplan lane-pdn lane-global-place lane-place lane-cts lane-global-route lane-route \
 	lane-eco lane-finish lane-abstract top-floorplan top-pdn top-global-place top-place top-cts \
-	top-global-route top-route top-eco top-eco-shift top-eco-last top-finish
+	top-global-route top-route top-eco top-eco-shift top-eco-last top-eco-setup top-finish
 
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 
