@@ -981,6 +981,20 @@ The 12 ps cover flat timing, whose mean clock arrival takes in the lanes'
 registers and lies about 9 ps earlier at SS than the top's own (run T6), so
 that a port path reads 9 ps worse flat than at sign-off.
 
+Setup after the last round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounds repair hold and slew, and their hold repair can take setup below
+zero on a path that the global route left with margin (run M1: from
++19.33 ps to -0.17 ps on a merge counter to event macro path).
+A last stage (``flow/eco_setup.tcl``) therefore swaps cells of the worst
+functional path at SS to their next faster flavor, RVT to LVT and LVT to
+SLVT, one at a time and slowest first.
+A swap keeps the footprint and the pins, so the round's wires and
+extraction stay valid and the stage needs no router.
+A swap is kept only if setup improves and hold at FF stays above 2 ps.
+The stage stops at 3 ps of setup or after 40 swaps.
+
 Sizes and margins
 -----------------
 

@@ -385,3 +385,25 @@ A dash means that the stage was not reached.
      - 0
      - 4992
      - :doc:`g4_top_1000`
+   * - M1
+     - 2026-12-25
+     - tla_lane
+     - sign-off (SIGNOFF PASS)
+     - +23.12
+     - 0
+     - +6.79 (FF)
+     - 0
+     - 0
+     - 2696
+     - :doc:`m1_repaired_build`
+   * - M1
+     - 2026-12-26
+     - tla_top
+     - sign-off (SIGNOFF PASS, after the setup ECO stage)
+     - +18.44 (-0.17 before the swap)
+     - 0
+     - +2.63 (FF)
+     - 0
+     - 0
+     - 4485
+     - :doc:`m1_repaired_build`
