@@ -18,8 +18,8 @@ Both levels were built again from synthesis on a new machine, with
 The lane's targets were held with ``-o`` in the last two commands after the
 change to ``flow/route.tcl`` below, because the lane's global route stage,
 run again with the changed script, wrote a byte-identical database
-(``5_1_grt.odb``, 1dd50647020fdd37). The lane's detailed route and later
-stages were not run again with the changed script. This is a staged build
+(``5_1_grt.odb``, 1dd50647020fdd37). Its detailed route was later run again
+by the floorplan check's sub-make (below). This is a staged build
 in one folder, not a release run of ``make release`` from a clean checkout.
 
 Synthesis
@@ -218,9 +218,18 @@ budgets (below). The hand-off views were written to ``build/handoff/`` and
 read back, each read passing. The floorplan check of the top
 (``make check-floorplan-top``, part of ``checks-final``) started a rebuild
 of the lane's detailed route, because its prerequisites reach the lane's
-stages and the sub-make did not take the ``-o`` options. That route was
-still running when this record was written, so the floorplan check has no
-result here yet.
+stages and the sub-make did not take the ``-o`` options. That route, now
+with the changed ``flow/route.tcl``, wrote a byte-identical database
+(``5_2_route.odb``, 93b0ab4c24f21e82). The lane's ECO stage then started
+all the same, because the route's SPEF differs in its date line, and it was
+stopped before it could rewrite the lane's views, so the top's databases
+stayed those that were signed off. The ECO stage had already removed the
+lane's ``5_3_eco.odb`` from the build folder; the lane's ``6_final`` files
+and views are those of the run. The floorplan check then ran alone
+(``make check-floorplan-top -o lane-place -o top-place``) and passed: lane
+utilization 56.11% at the floorplan, channels 8.64 um south and 6.48 um
+between lanes, every pin on its edge, and all 6,798 scan flops of the top
+on its five chains.
 
 Figures
 -------
@@ -283,8 +292,9 @@ Not run or not checked
 
 * ``make release`` from a clean checkout was not run, so this is no
   release run and 1.1.1 has no tag.
-* The lane's detailed route and later stages were built before commit
-  8d8f867 and not again with it; its global route gave the same database.
+* The lane's ECO round and later stages were built before commit 8d8f867
+  and not again with it. Its global and detailed routes, run again with
+  it, gave byte-identical databases.
 * The top's database before the setup swap was not signed off whole; its
   sign-off was stopped after slack failed, with every check that had
   finished passing.

@@ -32,7 +32,7 @@ its two macros (yellow) in the east region.
 | top outline | 1.5:1 | 198.72 x 298.08 um (1.500) | the 900 MHz outline (G2) |
 | die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,851.6 um2; top 59,234 um2 | lane 8,858 um2 (G3) |
 | partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | 56% at the floorplan, 59% after routing (G3) |
-| top channels | 10 um | the floorplan check of the top (`make check-floorplan-top`) was not run to its end in M1; 6.48 um between lanes and 8.64 um south in run P4 (8d240e7), with the same floorplan script | the 900 MHz floorplan (G2) |
+| top channels | 10 um | 6.48 um between lanes, 8.64 um south (`make check-floorplan-top`) | the 900 MHz floorplan (G2) |
 | routing layers | lane M6, top M7, power M8 and M9 | lane within M6; top within M7 (sign-off routing check) | lane within M6 (G3) |
 | static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.23% at the worse rail; top 0.98% at the worse rail (VSS; VDD 0.62%) | lane 0.44% (G3) |
 | power in the workload (estimate) | none | lane 31.5 mW; top 141.3 mW | lane 34.1 mW (G3) |
