@@ -152,6 +152,9 @@ from `$FLOW_HOME`.
   segment shows as a hole. A flow whose highest acknowledgement is exactly 0
   takes the next one even when it is behind, because 0 stands for none (the
   flow entry has no spare bit). Both are in the interface.
+- A stage is redone when its inputs' content changes, and a SPEF carries its
+  date. A detailed route that writes a byte-identical database therefore
+  still redoes the ECO stage after it (run M1, lane).
 - The router can stop an ECO round with DRT-1231 at a pin of a net that no
   change touched (runs L8 and T6). The lane's round then routes every net
   again, and the top's incremental rounds take the named net's wires off and
