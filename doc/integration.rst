@@ -16,15 +16,16 @@ Port behavior, formats and registers are given in the interface
 specification (Interface of the tunnel loss analyzer), and the sizes below
 are derived in the plan (Design of the tunnel loss analyzer).
 
-Both levels are signed off: the lane in run L8 and the top in run T7.
-The README's table under Targets and results holds the measured figures.
+Both levels are signed off in run M1, which built the present RTL from
+synthesis. The README's table under Targets and results holds the measured
+figures.
 
 Outline and pins
 ----------------
 
-The die is a 1.5:1 rectangle with its long edges west and east, 198.9 x
-298.4 um (run T7).
-The lanes (131.760 x 67.230 um each, run L8) stand in one column in R0 with
+The die is a 1.5:1 rectangle with its long edges west and east, 198.72 x
+298.08 um (run M1).
+The lanes (132.192 x 66.960 um each, run M1) stand in one column in R0 with
 ``u_lane0`` in the south, between a dispatch region in the west and an event
 region in the east.
 The plan's section Floorplan gives the arithmetic and a sketch.
@@ -255,8 +256,8 @@ below hold for this model only.
 The 3% static drop limit is split into 0.75% for the lane (5.3 mV) and
 2.25% for the top (15.8 mV), because the drops of the two levels add along
 the supply path and each level measures only its part.
-The lane read 0.49% on VDD and 0.48% on VSS (run L8), and the top 0.71% and
-0.69% (run T7).
+The lane read 0.22% on VDD and 0.23% on VSS, and the top 0.62% and 0.98%
+(run M1).
 Both are estimates, as the next section explains.
 
 Hand-off views
@@ -306,8 +307,8 @@ Liberty serves every corner and the SDCs derate the macros by 10% both ways.
 Timing through the macros, every power figure and both IR figures are
 therefore estimates.
 Sign-off models each fakeregfile_128x64 at 1.5 mW and each fakeram_256x64 at
-2.0 mW, and the workload drew 32.5 mW per lane (run L8) and 145.3 mW for the
-top (run T7).
+2.0 mW, and the workload drew 31.5 mW per lane and 141.3 mW for the top
+(run M1).
 
 Restricted cells
 ----------------
@@ -417,9 +418,10 @@ The README lists the known weaknesses under Known weaknesses, and
 ``signoff/pending`` holds every open sign-off item with its figures.
 These matter for integration:
 
-* Hold at FF has +2.24 ps at the top and flat (run T7), on a scan path in
-  the event region. The SI paths there are short by design and were mended
-  by delay cells in the last ECO round.
+* Hold at FF has +2.63 ps at the top and flat (run M1), on a scan path in
+  the event region (``evt_data[1]`` to ``u_evt_buffer.skid_data[1]``). The
+  SI paths there are short by design and were mended by delay cells in the
+  last ECO round.
 * Flat timing reads the port budgets from a mean clock arrival that takes in
   the lanes' registers, about 9 ps earlier at SS than the top's own
   reference (see Port budgets). The last ECO round held input-port paths on
