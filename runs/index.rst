@@ -407,3 +407,14 @@ A dash means that the stage was not reached.
      - 0
      - 4485
      - :doc:`m1_repaired_build`
+   * - G5
+     - 2026-12-26
+     - tla_lane_1000
+     - sign-off (SIGNOFF PASS)
+     - +34.00
+     - 0
+     - +5.87 (FF)
+     - 0
+     - 0
+     - 2729
+     - :doc:`g5_lane_1000_repaired`

@@ -19,6 +19,26 @@ tla_lane,setup_slack_ns,0.023116
 tla_lane,synth_cells,15158
 tla_lane,timed_endpoints,16992
 tla_lane,wire_length_um,124761
+tla_lane_1000,bench_after_reset_wait_max,0
+tla_lane_1000,bench_cycles,8399
+tla_lane_1000,bench_event_latency_cycles,12
+tla_lane_1000,bench_lane_rate_permille,1000
+tla_lane_1000,bench_rate_window_end_ns,4510
+tla_lane_1000,bench_rate_window_start_ns,414
+tla_lane_1000,bench_readout_wait_max,5
+tla_lane_1000,bench_register_wait_max,4
+tla_lane_1000,cell_area_um2,2729.11
+tla_lane_1000,core_area_um2,8426.07
+tla_lane_1000,die_area_um2,8851.58
+tla_lane_1000,excepted_endpoints,0
+tla_lane_1000,exceptions,4
+tla_lane_1000,hold_slack_ns,0.005873
+tla_lane_1000,period_ns,1
+tla_lane_1000,power_mw,34.0984
+tla_lane_1000,setup_slack_ns,0.033998
+tla_lane_1000,synth_cells,15158
+tla_lane_1000,timed_endpoints,16992
+tla_lane_1000,wire_length_um,125323
 tla_top,bench_after_reset_wait_max,0
 tla_top,bench_cycles,8028
 tla_top,bench_event_latency_cycles,12

@@ -20,27 +20,27 @@ its two macros (yellow) in the east region.
 
 ## Targets and results
 
-| target | limit | measured at 900 MHz (run M1) | 1 GHz grade, on the 1.1 RTL (run) |
+| target | limit | measured at 900 MHz (run M1) | 1 GHz grade (run; G3 and G4 on the 1.1 RTL) |
 |---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup slack at sign-off: lane +23.1 ps; top +18.44 ps (after one threshold voltage swap; -0.17 ps before it) | 1.000 ns: lane +1.24 ps (G3); top -7.11 ps in the flow, not signed off (G4) |
-| hold at FF (and SS, TT) | 0 ps | lane +6.79 ps at FF, +33.0 ps at SS, +17.2 ps at TT; top +2.63 ps at FF, +25.0 ps at SS, +10.3 ps at TT; removal in shift met (+38.6 ps at FF) | lane +7.62 ps at FF, +32.5 ps at SS (G3) |
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup slack at sign-off: lane +23.1 ps; top +18.44 ps (after one threshold voltage swap; -0.17 ps before it) | 1.000 ns: lane +34.0 ps at sign-off (G5); top -7.11 ps in the flow, not signed off (G4) |
+| hold at FF (and SS, TT) | 0 ps | lane +6.79 ps at FF, +33.0 ps at SS, +17.2 ps at TT; top +2.63 ps at FF, +25.0 ps at SS, +10.3 ps at TT; removal in shift met (+38.6 ps at FF) | lane +5.87 ps at FF, +35.8 ps at SS (G5) |
 | flat timing across the hierarchy | 0 ps | setup +18.44 ps at SS, hold +25.04 ps at SS and +2.63 ps at FF | not run yet |
-| scan shift at 100 MHz | 10 ns | setup in shift: lane +6.94 ns, top +6.57 ns; the scan shift simulation passes the lane (4 chains, 3,841 flops) and the top (21 chains, 22,162 flops) | lane setup +6.81 ns (G3) |
-| clock slew at TT | 60 ps | lane 32.5 ps; top 51.1 ps | lane 38.2 ps (G3) |
+| scan shift at 100 MHz | 10 ns | setup in shift: lane +6.94 ns, top +6.57 ns; the scan shift simulation passes the lane (4 chains, 3,841 flops) and the top (21 chains, 22,162 flops) | lane setup +6.93 ns (G5) |
+| clock slew at TT | 60 ps | lane 32.5 ps; top 51.1 ps | lane 32.7 ps (G5) |
 | descriptor rate per lane | 1000 permille | 1000 in the workload, where the four links address four different lanes in every cycle, at `SKID_DEPTH` 1 to 4 (bench `workload`, `make skid-sweep`); with a uniformly random lane about 655 per link, the head-of-line limit for four inputs, cited and not measured | 1000 at `SKID_DEPTH` 1 to 4 on the grade's RTL (G2) |
 | descriptor to event latency | 15 cycles | 12 (bench `workload`) | 12 (G2) |
 | top outline | 1.5:1 | 198.72 x 298.08 um (1.500) | the 900 MHz outline (G2) |
-| die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,851.6 um2; top 59,234 um2 | lane 8,858 um2 (G3) |
-| partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | 56% at the floorplan, 59% after routing (G3) |
+| die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,851.6 um2; top 59,234 um2 | lane 8,851.6 um2 (G5) |
+| partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | 56% at the floorplan, 59% after routing (G5) |
 | top channels | 10 um | 6.48 um between lanes, 8.64 um south (`make check-floorplan-top`) | the 900 MHz floorplan (G2) |
-| routing layers | lane M6, top M7, power M8 and M9 | lane within M6; top within M7 (sign-off routing check) | lane within M6 (G3) |
-| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.23% at the worse rail; top 0.98% at the worse rail (VSS; VDD 0.62%) | lane 0.44% (G3) |
-| power in the workload (estimate) | none | lane 31.5 mW; top 141.3 mW | lane 34.1 mW (G3) |
-| hold buffers | under 8% of cell area | lane 2.86%; top 2.35% | lane 3.0% (G3); top 4.5% (G4), flow's counts |
-| SLVT cells | at most 25% | lane 0.06% (10 cells); top 0.98% (246 cells) | lane 0.23% (39 cells) (G3); top 0.35% (96 cells) (G4) |
+| routing layers | lane M6, top M7, power M8 and M9 | lane within M6; top within M7 (sign-off routing check) | lane within M6 (G5) |
+| static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.23% at the worse rail; top 0.98% at the worse rail (VSS; VDD 0.62%) | lane 0.34% (G5) |
+| power in the workload (estimate) | none | lane 31.5 mW; top 141.3 mW | lane 34.1 mW (G5) |
+| hold buffers | under 8% of cell area | lane 2.86%; top 2.35% | lane 2.6% (G5); top 4.5% (G4), flow's counts |
+| SLVT cells | at most 25% | lane 0.06% (10 cells); top 0.98% (246 cells) | lane not counted in G5 (0.23% in G3); top 0.35% (96 cells) (G4) |
 | off-list instances | none | none in either final netlist | not checked yet |
-| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | lane: pass (G3) |
-| cells | lane 40,000, top 32,000 | lane 16,550 after routing; top 25,174 of its own after routing (own budget check) | lane 16,744 after routing (G3); top 27,315 after routing (G4) |
+| DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | lane: pass (G5) |
+| cells | lane 40,000, top 32,000 | lane 16,550 after routing; top 25,174 of its own after routing (own budget check) | lane 16,672 after routing (G5); top 27,315 after routing (G4) |
 
 Run M1 built both levels from synthesis with the repairs and the stall
 counters in the RTL (record [runs/m1_repaired_build.rst](runs/m1_repaired_build.rst),
@@ -57,15 +57,14 @@ listed in [runs/index.rst](runs/index.rst).
 | 1.0 | 6d4e62c | B2 (`make release`, 3 h 45 min, SIGNOFF PASS at both levels) | tla_lane and tla_top signed off on the restricted list |
 | 1.1 | 8793ff4 | B4 (`make release`, 4 h 12 min, SIGNOFF PASS of tla_lane, tla_top and tla_top_stall) | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
 | 1.1.1 | not released | M1 (staged build at 794ea01, SIGNOFF PASS of tla_lane and tla_top; no release run yet) | repairs of 1.1: no transfer at the first edge of a reset, the acknowledgement read only with ACK, and a SYN that starts its flow again; the stall counters are in `rtl/` and both levels are built again from synthesis |
-| 1.2 | not released | none yet | the 1 GHz grade (`tla_lane_1000`, `tla_top_1000`); not signed off: the lane fails sign-off on the slew of its scan enable tree (run G3, on the 1.1 RTL), and the top has no sign-off run yet |
+| 1.2 | not released | none yet | the 1 GHz grade (`tla_lane_1000`, `tla_top_1000`); the lane on the repaired RTL gives SIGNOFF PASS (run G5), and the top has not been built on it |
 
 A release is identified by its commit, because the annotated tags `1.0` and
 `1.1` live in the working repository and may not travel with a copy. Each
 release run built every level as one target from an empty `build/`, with
 nothing open under the release bars. Run M1 built the repaired design stage
 by stage in one `build/` and signed it off, but it is not a release run, so
-1.1.1 has no tag yet. `signoff/pending` holds one row, an open item of the
-1 GHz grade.
+1.1.1 has no tag yet. `signoff/pending` holds no row.
 
 The RTL and bench hold the 1.1 stall counters and the three repairs
 (`doc/design_review.rst`, rows C11, H1 and H2). The 1.1 ECO, which added the
@@ -118,17 +117,12 @@ from `$FLOW_HOME`.
 
 ## Known weaknesses
 
-- Release 1.2 is not signed off, and its runs G3 and G4 were made on the 1.1
-  RTL, before the repairs, so both levels have to be built again. In G3
-  `tla_lane_1000` failed sign-off only on the slew of 47 SE pins of its
-  record FIFO (367 ps against 320 ps, listed in `signoff/pending`), because
-  the grade's flow holds `scan_en` at 0, the resizer skips constant nets,
-  and the scan enable tree is so far repaired on estimated wires only.
-  `tla_top_1000` has not been signed off. After its ECO rounds one record
-  merge to event staging path missed by 7.11 ps at SS (G4). The ECO rounds
-  repair only slew and hold, because a setup repair inside them stopped on
-  RSZ-0074 or crashed; the setup stage of run M1 (`make grade-top-eco-setup`)
-  has not been tried on the grade.
+- Release 1.2 is not signed off. Its lane, built again on the repaired RTL,
+  gives SIGNOFF PASS at 1.000 ns (run G5, +34.0 ps), and the slew of the
+  scan enable tree that failed G3 is met (276 ps against 320 ps).
+  `tla_top_1000` was built only on the 1.1 RTL (run G4), where one record
+  merge to event staging path missed by 7.11 ps at SS. The setup stage of
+  run M1 (`make grade-top-eco-setup`) has not been tried on the grade.
 - In the grade's ingress, a mutant that drops `port_valid` from the skid slot
   gate enable survives, because writing the free slot without a descriptor
   changes nothing that is read. The term only saves clock power (run G2).
