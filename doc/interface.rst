@@ -558,7 +558,7 @@ A register access has at most 4 wait states (access-phase cycles with
 ``apb_pready`` low) and a readout (a write of ``RDO_CMD``) at most 6, at any
 phase between the two clocks.
 An unmapped access, a write of a read-only register and a read of ``ID``
-have none.
+have none, except as the first access after a reset.
 The first access after a reset (every access from the fall of ``rst_n`` or
 ``presetn`` until one completes with ``STATUS.ready`` at 1) can take up to 8.
 An access completes with ``apb_pslverr`` high and without effect when the
