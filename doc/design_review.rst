@@ -12,7 +12,7 @@ specification was changed where the case held.
 The sections of the plan on release 1.1 (rows E1 to E3) and on the 1 GHz
 grade (rows F1 to F4) were reviewed the same way, and row G1 is the grade's
 change to the RTL, decided from the trial run G1.
-Rows H1 and H2, and the present form of C11, are faults of release 1.1 that
+Rows H1 to H3, and the present form of C11, are faults of release 1.1 that
 tests at the ports of ``tla_top`` showed at ``SKID_DEPTH`` 4 and 1.
 The last column names the bench run (``+test=NAME`` of ``tb/tla_tb.sv``),
 model test or flow run that covers the finding.
@@ -461,3 +461,19 @@ model test or flow run that covers the finding.
        moves the flow back, which the interface states.
      - ``directed`` phase 9 (cases a, b and retransmitted SYN and SYN-ACK);
        model tests ``SynRestart``
+   * - H3
+     - The SYN of a new connection on a reused flow id came in GTP-U 8, after
+       GTP-U 9 of the same tunnel had overtaken it. With the bearer behind,
+       the flow only aged, and the six segments of the new connection that
+       followed raised after-tap retransmits for bytes the tap had never
+       seen.
+     - serious
+     - Every SYN that hits starts the flow again, whatever the bearer state.
+       Behind the bearer the flow takes the bearer's epoch plus 128, so that
+       a late copy of a connection's own SYN, which moves the flow back,
+       makes its next forward segment a hole that only moves the flow on.
+       The cost, a true hole right after a late SYN going unreported, is
+       stated in the interface.
+     - ``directed`` phase 14 (case a on link 2, a delayed SYN on link 3 and
+       a duplicated SYN on link 0, with readouts) and the late SYN-ACK of
+       phase 9; model tests ``SynRestart``

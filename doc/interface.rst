@@ -356,19 +356,31 @@ A new flow takes ``next_seq = tcp_seq + L``, the bearer's ``epoch``, and
 Wherever a flow takes the bearer's ``epoch``, for a new flow and in every row
 below, it is the value after this descriptor's bearer update.
 
-For a flow that hits while the bearer state is behind, only ``age`` changes.
-The TCP rows are not evaluated, because a late GTP-U packet carries a segment
-that the flow has usually passed already.
-
-A SYN that hits while the bearer state is not behind starts the flow again.
+A SYN that hits starts the flow again, whatever the bearer state.
 The entry becomes that of a new flow with the same tag, as above and under
 Lookup and allocation, its counters included, and the flow raises no event.
 A transport gap of the same descriptor is still reported.
 A new connection on the same addresses and ports is therefore followed from
-its SYN, and a retransmitted SYN or SYN-ACK leaves the flow as it was.
-A SYN that arrives after later segments of its own connection, on a bearer
-whose packets have ``gtp_s`` clear, moves ``next_seq`` back, so the next
-segment shows as a hole.
+its SYN, also when a later GTP-U packet of its tunnel overtook the SYN's.
+A retransmitted SYN or SYN-ACK starts the flow again at the same sequence.
+
+When the bearer state is behind, the restarted flow takes the bearer's
+``epoch`` plus 128, modulo 256, in place of the bearer's own.
+The SYN may be a late copy of its own connection's SYN, which arrived after
+later segments and moves ``next_seq`` back, and the next forward segment
+then shows as a hole.
+With an epoch that differs from the bearer's, that hole only moves the flow
+on and raises no event.
+The cost is that a true hole right after a new connection's late SYN is not
+reported.
+On a bearer whose packets have ``gtp_s`` clear a late SYN cannot be told
+from a timely one, and the next segment of its connection shows as a hole
+(counted in ``hole_count``), which raises no event on such a bearer.
+
+For any other descriptor that hits while the bearer state is behind, only
+``age`` changes.
+The TCP rows are not evaluated, because a late GTP-U packet carries a segment
+that the flow has usually passed already.
 
 Otherwise, with ``E = next_seq``, ``S = tcp_seq`` and ``dS = S - E``:
 
@@ -424,7 +436,8 @@ Epochs
 The epoch tells whether a bearer has seen a transport gap since a flow's
 last forward segment.
 A bearer's ``epoch`` is incremented modulo 256 at every gap, and a flow takes
-its bearer's ``epoch`` with every forward segment.
+its bearer's ``epoch`` with every forward segment (a SYN in a late GTP-U
+packet is the exception under Flow update).
 A hole is radio or core loss only while the flow's stored ``epoch`` equals
 the bearer's (all eight bits compared), so that a loss already reported as a
 transport gap is not reported again.

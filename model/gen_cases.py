@@ -149,6 +149,7 @@ class Case:
         self.flow_origin = {}
         self.window = []
         self.free_epochs = set()
+        self.mixed_lanes = set()
         self.epoch_decisions = []
 
     # Identifiers
@@ -259,6 +260,7 @@ class Case:
             allocations = [(link, number) for where, link, number in self.window if where == lane]
             if len({link for link, _ in allocations}) > 1:
                 self.free_epochs.update(number for _, number in allocations)
+                self.mixed_lanes.add(lane)
         self.window = []
 
     def peek(self, desc):
@@ -331,6 +333,15 @@ class Case:
         self.command(OP_READOUT, a=command, b=start, c=count, d=flags)
         self.budget += 500
 
+    def exact_readout(self, lane, table, way, index):
+        """Readout that compares the epoch too, in a lane whose allocations since the clk reset came from one
+        link at a time"""
+        assert self.quiescent and lane not in self.mixed_lanes, (self.name, "epoch depends on grant order")
+        command = m.readout_command(lane, table, way, index)
+        start, count = self.add_candidates([(self.model.readout(command), (1 << 128) - 1)])
+        self.command(OP_READOUT, a=command, b=start, c=count)
+        self.budget += 500
+
     def watch(self, lane, table, way, index):
         watch = Watch(self.model, m.readout_command(lane, table, way, index))
         self.watches.append(watch)
@@ -392,6 +403,7 @@ class Case:
                 held.append((link, descs[0]))
         self.bursting = {}
         self.close_window()
+        self.mixed_lanes = set()
         self.bearer_incarnation = {}
         self.flow_origin = {}
         self.quiescent = False
@@ -1592,8 +1604,9 @@ def directed():
         assert entry == replace(entry, next_seq=new_start + 1 + 1000 * count, hole_lo=0, hole_count=0,
                                 high_ack=0x6000, hole_len=0, retx_count=0, dupack_count=0)
 
-    # A retransmitted SYN and SYN-ACK leave their flows as they were, and the SYN-ACK once more behind
-    # the bearer only moves age. The SYN's acknowledgement field is not read.
+    # A retransmitted SYN and SYN-ACK leave their flows as they were. The SYN-ACK once more behind the
+    # bearer starts the flow again as well, with an epoch 128 away from the bearer's. The SYN's
+    # acknowledgement field is not read.
     t = tunnel(3, 3, direction=0)
     client, server = 0x70000000, 0x0FFFFFFF
     quiet(send(3, t, 400, 0, client, flags=m.SYN, ack=0x13572468), "new")
@@ -1604,9 +1617,10 @@ def directed():
     quiet(send(3, t, 402, 1, server, flags=m.SYN | m.ACK, ack=client + 1), "new")
     first = flow_state(t, 1)
     quiet(send(3, t, 403, 1, server, flags=m.SYN | m.ACK, ack=client + 1), "restart")
-    quiet(send(3, t, 402, 1, server, flags=m.SYN | m.ACK, ack=client + 1), "skipped")
+    out = send(3, t, 402, 1, server, flags=m.SYN | m.ACK, ack=client + 1)
+    assert (out.bearer_state, out.flow_case, out.raised) == ("behind", "restart", 0)
     entry = flow_state(t, 1)
-    assert entry == replace(first, age=entry.age)
+    assert entry == replace(first, age=entry.age, epoch=(first.epoch + m.LATE_SYN_EPOCH) & m.EPOCH_MASK)
     quiet(send(3, t, 404, 0, client + 1, flags=m.ACK, ack=server + 1))
     quiet(send(3, t, 405, 1, server + 1, 200, ack=client + 1))
     quiet(send(3, t, 406, 0, client + 1, 300, ack=server + 201))
@@ -1618,6 +1632,80 @@ def directed():
     case.clk_reset(40)
     case.wait_ready()
     reallocations(case, 11)
+
+    # SYNs in late GTP-U packets. Since the clk reset every lane has seen allocations of one link only, so
+    # the readouts compare the epochs as well.
+    case.phase(14)
+    since = case.pending()
+
+    def bearer_state(made):
+        return m.Bearer.unpack(case.model.readout(m.readout_command(*bearer_entry(made))))
+
+    def late_syn(made, flow, gtp, seq):
+        out = send(made.link, made, gtp, flow, seq, flags=m.SYN)
+        assert (out.bearer_state, out.flow_case, out.raised) == ("behind", "restart", 0)
+        assert flow_state(made, flow).epoch == (bearer_state(made).epoch + m.LATE_SYN_EPOCH) & m.EPOCH_MASK
+
+    def check_epochs(made, flow, equal):
+        case.sync()
+        case.exact_readout(*bearer_entry(made))
+        case.exact_readout(*flow_entry(made, flow))
+        case.epoch_relation(bearer_entry(made), flow_entry(made, flow))
+        assert (bearer_state(made).epoch == flow_state(made, flow).epoch) == equal
+
+    # F's new connection on link 2, whose SYN in GTP-U 8 is overtaken by 9 of flow G. Without the late
+    # restart F takes its six segments for after-tap retransmits.
+    t = tunnel(2, 2, direction=1)
+    quiet(send(2, t, 1, 0, 0x80000000, flags=m.SYN), "new")
+    for number in range(4):
+        quiet(send(2, t, 2 + number, 0, 0x80000001 + 1000 * number, 1000, ack=0x5000))
+    quiet(send(2, t, 6, 0, 0x80000FA1, flags=m.ACK | m.FIN, ack=0x5000))
+    assert flow_state(t, 0).next_seq == 0x80000FA2
+    quiet(send(2, t, 7, 1, 5000, 100), "new")
+    out = send(2, t, 9, 1, 5100, 100)
+    assert (out.raised, out.event.size) == (m.CLASS_GAP, 1)
+    late_syn(t, 0, 8, 0x40000000)
+    assert flow_state(t, 0).next_seq == 0x40000001
+    check_epochs(t, 0, False)
+    quiet(send(2, t, 10, 0, 0x40000001, flags=m.ACK, ack=0x6000))
+    for number in range(6):
+        quiet(send(2, t, 11 + number, 0, 0x40000001 + 1000 * number, 1000, ack=0x6000))
+    entry = flow_state(t, 0)
+    assert (entry.next_seq, entry.retx_count, entry.hole_count) == (0x40001771, 0, 0)
+    check_epochs(t, 0, True)
+
+    # A late copy of a connection's own SYN moves next_seq back, and the next segment shows a hole that
+    # only moves the flow on. On link 3 uplink the SYN of GTP-U 20 comes after 21 and 22, which open the
+    # tunnel, in a lane whose counter gives the bearer epoch 170 and so the flow 42. On link 0 downlink the
+    # SYN is sent twice. A later true hole is radio or core loss again.
+    for link, direction, order in ((3, 0, (21, 22, 20)), (0, 1, (20, 21, 22, 20))):
+        t = tunnel(link, link, direction=direction, flows=1)
+        if link == 3:
+            spare = 4 * (set_number[link] - 1) + link
+            allocate(link, link, allocations_to(case.model.lanes[link], 170), spare)
+        start = rng.getrandbits(32)
+        for position, number in enumerate(order):
+            if number == 20 and position > 0:
+                late_syn(t, 0, 20, start)
+            elif number == 20:
+                quiet(send(link, t, 20, 0, start, flags=m.SYN), "new")
+            else:
+                seq = (start + 1 + 1000 * (number - 21)) & m.MASK32
+                assert send(link, t, number, 0, seq, 1000, ack=0x5000).raised == 0
+        if link == 3:
+            assert (bearer_state(t).epoch, flow_state(t, 0).epoch) == (170, 42)
+        assert flow_state(t, 0).next_seq == (start + 1) & m.MASK32
+        check_epochs(t, 0, False)
+        quiet(send(link, t, 23, 0, (start + 2001) & m.MASK32, 1000, ack=0x5000), "hole")
+        for number in range(3):
+            quiet(send(link, t, 24 + number, 0, (start + 3001 + 1000 * number) & m.MASK32, 1000, ack=0x5000))
+        entry = flow_state(t, 0)
+        assert (entry.hole_count, entry.hole_len, entry.retx_count) == (1, 2000, 0)
+        check_epochs(t, 0, True)
+        out = send(link, t, 27, 0, (start + 7001) & m.MASK32, 1000, ack=0x5000)
+        assert (out.raised, out.event.size) == (m.CLASS_CORE if direction else m.CLASS_RADIO, 1000)
+    finish(since)
+    check_idle_state(case)
     return case
 
 

@@ -24,6 +24,8 @@ ACK = 0x10
 ALLOCATION_STEP = 85
 ALLOCATION_INVERSE = 253
 
+LATE_SYN_EPOCH = 128
+
 CLASS_GAP = 1
 CLASS_RADIO = 2
 CLASS_CORE = 3
@@ -316,12 +318,15 @@ class Lane:
             if not hit:
                 flow = new_flow(desc, flow_tag, segment_end, bearer.epoch)
                 case = "new"
+            elif desc.tcp_flags & SYN:
+                # A SYN in a late GTP-U packet may be a late copy that moves next_seq back. Its flow takes
+                # an epoch 128 away from the bearer's, so the hole at the next forward segment stays quiet.
+                epoch = (bearer.epoch + LATE_SYN_EPOCH) & EPOCH_MASK if state == "behind" else bearer.epoch
+                flow = new_flow(desc, flow_tag, segment_end, epoch)
+                case = "restart"
             elif state == "behind":
                 flow = replace(ways[way], age=now)
                 case = "skipped"
-            elif desc.tcp_flags & SYN:
-                flow = new_flow(desc, flow_tag, segment_end, bearer.epoch)
-                case = "restart"
             else:
                 flow = replace(ways[way])
                 expected = flow.next_seq

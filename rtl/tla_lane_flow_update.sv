@@ -2,8 +2,8 @@
 // The stored entry, or the result of the request one slot ahead when it used
 // the same entry, is compared with the segment modulo 2^32, and the case
 // (in order, hole, overlap, fill, retransmit or old) selects the next entry.
-// A SYN starts the flow again, as a new flow would. Segment end, length and
-// flag tests come precomputed from earlier stages.
+// A SYN starts the flow again, as a new flow would, also behind a late bearer.
+// Segment end, length and flag tests come precomputed from earlier stages.
 module tla_lane_flow_update (
   input  logic         readout,
   input  logic         hit,
@@ -44,6 +44,7 @@ module tla_lane_flow_update (
 
   logic         evaluate;
   logic         fresh;
+  logic         late_restart;
   logic         segment;
   logic [31:0]  delta;
   logic         seq_equal;
@@ -91,7 +92,7 @@ module tla_lane_flow_update (
 
   // Segment against the expected sequence
   assign evaluate = hit & ~bearer_behind;
-  assign fresh = ~hit | (evaluate & syn);
+  assign fresh = ~hit | syn;
   assign segment = evaluate & ~syn;
   assign delta = tcp_seq - expected;
   assign seq_equal = tcp_seq == expected;
@@ -134,7 +135,11 @@ module tla_lane_flow_update (
   // Next entry
   assign advance_taken = fresh | (evaluate & advance);
   assign next_seq_new = advance_taken ? seg_end : expected;
-  assign epoch_new = advance_taken ? bearer_epoch : epoch;
+  // A SYN behind the bearer may be a late copy that moves next_seq back.
+  // Its flow takes the bearer's epoch plus 128, so the hole that the next
+  // forward segment shows only moves the flow on.
+  assign late_restart = hit & syn & bearer_behind;
+  assign epoch_new = advance_taken ? {bearer_epoch[7] ^ late_restart, bearer_epoch[6:0]} : epoch;
 
   assign high_ack_new = fresh ? (ack_flag ? tcp_ack : 32'd0)
                       : ack_taken ? tcp_ack

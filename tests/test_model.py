@@ -487,13 +487,12 @@ class SynRestart(unittest.TestCase):
             self.assertEqual(self.lane.flows[flow_set][0], entry)
             self.assertEqual((entry.next_seq, entry.high_ack), (0x10000000, high_ack))
 
-    def test_syn_behind_only_ages(self):
+    def test_syn_behind_restarts(self):
         self.lane.process(desc(seq=10, flow=FLOW_F, tcp_seq=0, flags=m.SYN))
         self.lane.process(desc(seq=11, flow=FLOW_F, tcp_seq=1, length=1000, ack=0x10))
-        before = self.flow()
         out = self.lane.process(desc(seq=10, flow=FLOW_F, tcp_seq=0, flags=m.SYN, time=0x00900000))
-        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("behind", "skipped", 0))
-        self.assertEqual(self.flow(), replace(before, age=9))
+        self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("behind", "restart", 0))
+        self.assertEqual(self.flow(), m.Flow(valid=1, tag=8, next_seq=1, epoch=128, age=9))
 
     def test_syn_takes_bearer_epoch(self):
         self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, length=100))
@@ -517,6 +516,76 @@ class SynRestart(unittest.TestCase):
     def test_syn_on_new_flow_is_no_restart(self):
         out = self.lane.process(desc(seq=1, flow=FLOW_F, tcp_seq=0, flags=m.SYN))
         self.assertEqual(out.flow_case, "new")
+
+    def test_syn_behind_on_new_flow_takes_bearer_epoch(self):
+        self.lane.process(desc(seq=1))
+        self.lane.process(desc(seq=3))
+        out = self.lane.process(desc(seq=2, flow=FLOW_F, tcp_seq=0x9000, flags=m.SYN))
+        self.assertEqual((out.bearer_state, out.flow_case), ("behind", "new"))
+        self.assertEqual(self.flow().epoch, self.lane.bearers[BEARER_SET][0].epoch)
+
+    def test_new_connection_syn_overtaken(self):
+        # GTP-U 9 of flow G overtakes 8, which carries the SYN of F's new connection
+        gtp = self.connection(0x80000000, 1)
+        self.assertEqual(gtp, 7)
+        sent = [(7, FLOW_G, 5000, 100, DATA), (9, FLOW_G, 5100, 100, DATA), (8, FLOW_F, 0x40000000, 0, m.SYN),
+                (10, FLOW_F, 0x40000001, 0, m.ACK)]
+        sent += [(11 + number, FLOW_F, 0x40000001 + 1000 * number, 1000, DATA) for number in range(6)]
+        events = []
+        for number, flow, seq, length, flags in sent:
+            out = self.lane.process(desc(seq=number, flow=flow, tcp_seq=seq, length=length, flags=flags,
+                                         ack=0x6000, direction=1, time=0x00400000 | number))
+            if out.event:
+                events.append((number, out.event))
+            if number == 8:
+                restarted = self.flow()
+                bearer = replace(self.lane.bearers[BEARER_SET][0])
+            if number == 10:
+                epoch_after = self.flow().epoch
+        self.assertEqual(events, [(9, m.Event(cls=1, dir=1, lane=LANE, teid=TEID, size=1, timestamp=9))])
+
+        self.assertEqual((bearer.epoch, bearer.reorder_count), (1, 1))
+        self.assertEqual(restarted, m.Flow(valid=1, tag=8, next_seq=0x40000001, epoch=129, age=4))
+        self.assertEqual(epoch_after, 1)
+        entry = self.flow()
+        counts = (entry.retx_count, entry.hole_count, entry.dupack_count)
+        self.assertEqual((entry.next_seq, entry.high_ack, counts), (0x40001771, 0x6000, (0, 0, 0)))
+
+    def test_late_copy_of_own_syn_uplink(self):
+        # Two bearers of other sets come first, so that the bearer draws epoch 170 and the late SYN's flow
+        # 170 + 128 - 256 = 42. The SYN of GTP-U 20 is either delayed behind 21 and 22, which then open the
+        # tunnel, or sent twice.
+        start = 0x7FFFFF00
+        sent = {20: (start, 0, m.SYN), 21: (start + 1, 1000, DATA), 22: (start + 1001, 1000, DATA)}
+        for order in ((21, 22, 20), (20, 21, 22, 20)):
+            with self.subTest(order=order):
+                self.lane = m.Lane(LANE)
+                for bearer_set in (0x10, 0x11):
+                    self.lane.process(desc(seq=1, teid=m.unmix(0x123 << 10 | bearer_set << 2 | LANE)))
+                for number in order:
+                    seq, length, flags = sent[number]
+                    out = self.lane.process(desc(seq=number, flow=FLOW_F, tcp_seq=seq, length=length,
+                                                 flags=flags, ack=0x5000, time=0x00200000))
+                    self.assertIsNone(out.event)
+                bearer = self.lane.bearers[BEARER_SET][0]
+                self.assertEqual((bearer.epoch, bearer.next_seq), (170, 23))
+                self.assertEqual(self.flow(), m.Flow(valid=1, tag=8, next_seq=start + 1, epoch=42, age=2))
+                self.assertEqual((out.bearer_state, out.flow_case), ("behind", "restart"))
+
+                # The next forward segment shows the bytes of 21 and 22 as a hole, which stays quiet
+                out = self.lane.process(desc(seq=23, flow=FLOW_F, tcp_seq=start + 2001, length=1000,
+                                             flags=DATA, ack=0x5000))
+                self.assertEqual((out.bearer_state, out.flow_case, out.raised), ("in_order", "hole", 0))
+                entry = self.flow()
+                hole = (entry.hole_count, entry.hole_lo, entry.hole_len)
+                self.assertEqual((entry.next_seq, hole, entry.epoch), (start + 3001, (1, 0xFF01, 2000), 170))
+                self.segments(24, start + 3001, 3, 0, 0x5000)
+                self.assertEqual((self.flow().retx_count, self.flow().hole_count), (0, 1))
+
+                # With the epochs equal again a true hole is radio loss
+                out = self.lane.process(desc(seq=27, flow=FLOW_F, tcp_seq=start + 7001, length=1000,
+                                             flags=DATA, ack=0x5000))
+                self.assertEqual((out.raised, out.event.size), (m.CLASS_RADIO, 1000))
 
 
 class HeldAtReset(unittest.TestCase):

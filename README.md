@@ -141,11 +141,20 @@ from `$FLOW_HOME`.
   and SYN-ACK case of `directed` fails on 1.1 only through the junk
   acknowledgement field of its first SYN, since 1.1 took a retransmitted SYN
   for an old segment, which also leaves the flow as it was.
-- A SYN that arrives after later segments of its own connection, on a bearer
-  whose packets carry no GTP-U number, starts the flow again and the next
-  segment shows as a hole. A flow whose highest acknowledgement is exactly 0
-  takes the next one even when it is behind, because 0 stands for none (the
-  flow entry has no spare bit). Both are in the interface.
+- A SYN that hits in a late GTP-U packet starts its flow again with an
+  epoch that differs from the bearer's, so a true hole right after a new
+  connection's late SYN is not reported. On a bearer whose packets carry no
+  GTP-U number, a late SYN of the same connection starts the flow again and
+  the next segment shows as a hole, without an event. A flow whose highest
+  acknowledgement is exactly 0 takes the next one even when it is behind,
+  because 0 stands for none (the flow entry has no spare bit). All three are
+  in the interface. The bench does not check the first case or a late SYN
+  on a bearer without GTP-U numbers (model tests cover both), and the late
+  SYN-ACK of `directed` phase 9 ends in the same flow state under either
+  rule, so only the generator's model sees its change.
+- The random runs take the GTP-U number off a SYN that would both restart
+  its flow and report a gap, so they never drive that case (a rule left
+  from before the interface settled that the gap is still reported).
 - A stage is redone when its inputs' content changes, and a SPEF carries its
   date. A detailed route that writes a byte-identical database therefore
   still redoes the ECO stage after it (run M1, lane).
