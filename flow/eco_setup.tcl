@@ -59,7 +59,8 @@ proc worst_path_cells {} {
   set lines [split $text "\n"]
   regexp {Startpoint: (\S+)} $text -> start
   set cells {}
-  set in_data 0
+  # A path from an input port has no launching cell, so its data starts at once
+  set in_data [expr {[get_ports -quiet $start] ne ""}]
   foreach line $lines {
     if {[string match "*data arrival time*" $line]} {
       break
