@@ -418,3 +418,25 @@ A dash means that the stage was not reached.
      - 0
      - 2729
      - :doc:`g5_lane_1000_repaired`
+   * - M2
+     - 2026-12-26
+     - tla_lane
+     - sign-off (SIGNOFF PASS), one make signoff run
+     - +46.72
+     - 0
+     - +7.25 (FF)
+     - 0
+     - 0
+     - 2683
+     - :doc:`m2_signoff_run`
+   * - M2
+     - 2026-12-26
+     - tla_top
+     - sign-off (FAIL: setup on one input path; flat timing at SS)
+     - -2.34
+     - -3.90
+     - +3.09 (FF)
+     - 0
+     - 0
+     - 4483
+     - :doc:`m2_signoff_run`

@@ -7,18 +7,18 @@ tla_lane,bench_rate_window_end_ns,4981
 tla_lane,bench_rate_window_start_ns,431
 tla_lane,bench_readout_wait_max,5
 tla_lane,bench_register_wait_max,4
-tla_lane,cell_area_um2,2696.45
+tla_lane,cell_area_um2,2682.76
 tla_lane,core_area_um2,8426.07
 tla_lane,die_area_um2,8851.58
 tla_lane,excepted_endpoints,0
 tla_lane,exceptions,4
-tla_lane,hold_slack_ns,0.006786
+tla_lane,hold_slack_ns,0.007245
 tla_lane,period_ns,1.111
-tla_lane,power_mw,31.5397
-tla_lane,setup_slack_ns,0.023116
-tla_lane,synth_cells,15158
+tla_lane,power_mw,31.5029
+tla_lane,setup_slack_ns,0.046724
+tla_lane,synth_cells,15221
 tla_lane,timed_endpoints,16992
-tla_lane,wire_length_um,124761
+tla_lane,wire_length_um,125134
 tla_lane_1000,bench_after_reset_wait_max,0
 tla_lane_1000,bench_cycles,8399
 tla_lane_1000,bench_event_latency_cycles,12
@@ -47,19 +47,19 @@ tla_top,bench_rate_window_end_ns,4981
 tla_top,bench_rate_window_start_ns,431
 tla_top,bench_readout_wait_max,5
 tla_top,bench_register_wait_max,4
-tla_top,cell_area_um2,4484.72
+tla_top,cell_area_um2,4482.97
 tla_top,core_area_um2,58166
 tla_top,die_area_um2,59234.5
 tla_top,excepted_endpoints,260
 tla_top,exceptions,14
-tla_top,hold_slack_ns,0.002634
+tla_top,hold_slack_ns,0.003093
 tla_top,max_delays_ns,11.111
 tla_top,period_ns,1.111
-tla_top,power_mw,141.348
-tla_top,setup_slack_ns,0.018443
+tla_top,power_mw,141.291
+tla_top,setup_slack_ns,-0.002338
 tla_top,synth_cells,22009
 tla_top,timed_endpoints,29259
-tla_top,wire_length_um,313639
+tla_top,wire_length_um,314503
 tla_top_stall,bench_after_reset_wait_max,0
 tla_top_stall,bench_cycles,8028
 tla_top_stall,bench_event_latency_cycles,12
