@@ -990,6 +990,8 @@ zero on a path that the global route left with margin (run M1: from
 A last stage (``flow/eco_setup.tcl``) therefore swaps cells of the worst
 functional path at SS to their next faster flavor, RVT to LVT and LVT to
 SLVT, one at a time and slowest first.
+On a path from an input port the data starts at the port, so the input
+buffer and any hold buffer behind it are candidates too.
 A swap keeps the footprint and the pins, so the round's wires and
 extraction stay valid and the stage needs no router.
 A swap is kept only if setup improves and hold at FF stays above 2 ps.
@@ -1119,10 +1121,11 @@ taller die.
    east region = 198.882 - 42.768 - 131.76 = 24.35 um
 
 That die is 59,337 um2, inside the goal of 59,830 um2.
-With the repaired RTL (run M1) the lane synthesizes to 15,158 cells, and the
+With the present RTL (run M2) the lane synthesizes to 15,221 cells, and the
 same scripts give it a die of 132.192 x 66.960 um (8,851.6 um2) and the top
 a die of 198.72 x 298.08 um (59,234 um2), with channels of 6.48 um between
-the lanes and 8.64 um south, as the floorplan check of that run reports.
+the lanes and 8.64 um south, as the floorplan check of run M1 reports (M2
+stopped before that check).
 The shape of the lane is free, and the die ratio sets it (1.96:1 for the
 lane of T4, 1.96:1 for the rebuilt one).
 A larger lane after synthesis grows the die in both directions at the same
