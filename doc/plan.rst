@@ -995,7 +995,12 @@ buffer and any hold buffer behind it are candidates too.
 A swap keeps the footprint and the pins, so the round's wires and
 extraction stay valid and the stage needs no router.
 A swap is kept only if setup improves and hold at FF stays above 2 ps.
-The stage stops at 3 ps of setup or after 40 swaps.
+Paths from input ports are also taken to 20 ps, because the flat check
+measures input budgets from a mean clock arrival that takes in the lanes'
+registers, which was 14.3 ps later than the top's own in run M2. A swap for
+them is kept only if it improves them, leaves the other paths at their
+3 ps, and keeps hold of paths from input ports at 12 ps or where it was.
+The stage stops when both margins are met, or after 40 swaps.
 
 Sizes and margins
 -----------------

@@ -51,11 +51,27 @@ proc faster {master} {
   return ""
 }
 
-# Data path cells of the worst setup path at SS, slowest first
-proc worst_path_cells {} {
-  set path_end [lindex [find_timing_paths -path_delay max -scenes SS -group_path_count 1 -sort_by_slack] 0]
-  set endpoint [get_property $path_end endpoint]
-  tee -variable text [list report_checks -path_delay max -scenes SS -to $endpoint -format full]
+# Worst setup path at SS, of all paths or of those from input ports
+proc worst_path {from_inputs} {
+  set from [expr {$from_inputs ? [list -from [all_inputs]] : {}}]
+  return [lindex [find_timing_paths -path_delay max -scenes SS {*}$from -group_path_count 1 -sort_by_slack] 0]
+}
+
+proc input_slack {} {
+  return [get_property [worst_path 1] slack]
+}
+
+# Hold at FF of paths from input ports, which the last round keeps at 12 ps
+proc input_hold {} {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes FF -from [all_inputs] -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path_end slack]
+}
+
+# Data path cells of that path, slowest first
+proc worst_path_cells {from_inputs} {
+  set endpoint [get_property [worst_path $from_inputs] endpoint]
+  set from [expr {$from_inputs ? [list -from [all_inputs]] : {}}]
+  tee -variable text [list report_checks -path_delay max -scenes SS {*}$from -to $endpoint -format full]
   set lines [split $text "\n"]
   regexp {Startpoint: (\S+)} $text -> start
   set cells {}
@@ -79,16 +95,30 @@ proc worst_path_cells {} {
 }
 
 set margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 3.0}]
+# Paths from input ports get more, because the flat check measures the
+# input budgets from a mean clock arrival that takes in the lanes'
+# registers, which was 14.3 ps later than the top's own in run M2.
+set input_margin [expr {[info exists ::env(INPUT_SETUP_MARGIN)] ? $::env(INPUT_SETUP_MARGIN) : 20.0}]
 set hold_floor 2.0
+set input_hold_floor 12.0
 set setup_before [sta::worst_slack -max -scene SS]
 set hold_before [sta::worst_slack -min -scene FF]
-puts [format "eco_setup: before, setup SS %.2f ps, hold FF %.2f ps" $setup_before $hold_before]
+set input_before [input_slack]
+puts [format "eco_setup: before, setup SS %.2f ps (from inputs %.2f ps), hold FF %.2f ps" \
+  $setup_before $input_before $hold_before]
 
 set swaps {}
 set tried {}
-while {[sta::worst_slack -max -scene SS] < $margin && [llength $swaps] < 40} {
+while {[llength $swaps] < 40} {
+  if {[sta::worst_slack -max -scene SS] < $margin} {
+    set from_inputs 0
+  } elseif {[input_slack] < $input_margin} {
+    set from_inputs 1
+  } else {
+    break
+  }
   set done 0
-  foreach cell [worst_path_cells] {
+  foreach cell [worst_path_cells $from_inputs] {
     lassign $cell inst master delay
     set target [faster $master]
     if {$target eq "" || [dict exists $tried $inst] || ![allowed $target $dont_use]
@@ -98,17 +128,23 @@ while {[sta::worst_slack -max -scene SS] < $margin && [llength $swaps] < 40} {
     dict set tried $inst 1
     set setup_old [sta::worst_slack -max -scene SS]
     set hold_old [sta::worst_slack -min -scene FF]
+    set input_old [input_slack]
+    set input_hold_old [input_hold]
     replace_cell $inst $target
     set setup_new [sta::worst_slack -max -scene SS]
     set hold_new [sta::worst_slack -min -scene FF]
-    if {$setup_new <= $setup_old || $hold_new < min($hold_old, $hold_floor)} {
+    set input_new [input_slack]
+    set input_hold_new [input_hold]
+    set gain [expr {$from_inputs ? $input_new > $input_old && $setup_new >= min($setup_old, $margin)
+                                 : $setup_new > $setup_old}]
+    if {!$gain || $hold_new < min($hold_old, $hold_floor) || $input_hold_new < min($input_hold_old, $input_hold_floor)} {
       replace_cell $inst $master
       puts [format "eco_setup: %s %s to %s undone, setup %.2f hold %.2f ps" $inst $master $target $setup_new $hold_new]
       continue
     }
     lappend swaps "$inst $master $target"
-    puts [format "eco_setup: %s %s to %s, setup %.2f to %.2f ps, hold FF %.2f ps" \
-      $inst $master $target $setup_old $setup_new $hold_new]
+    puts [format "eco_setup: %s %s to %s, setup %.2f to %.2f ps (from inputs %.2f to %.2f ps), hold FF %.2f ps" \
+      $inst $master $target $setup_old $setup_new $input_old $input_new $hold_new]
     set done 1
     break
   }
@@ -124,6 +160,7 @@ write_db $build/5_6_setup.odb
 set summary [open $reports/eco_setup_summary.txt w]
 puts $summary [format "before: setup SS %.2f hold FF %.2f" $setup_before $hold_before]
 puts $summary [format "after: setup SS %.2f hold FF %.2f" $setup_after $hold_after]
+puts $summary [format "from inputs: setup SS %.2f to %.2f, hold FF %.2f" $input_before [input_slack] [input_hold]]
 puts $summary "threshold voltage swaps [llength $swaps]"
 foreach swap $swaps {
   puts $summary "  $swap"

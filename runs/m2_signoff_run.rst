@@ -180,15 +180,25 @@ Commit 7921833 takes an input port as the start of a path's data in the
 setup ECO stage. Run on this run's database in a scratch folder, the stage
 made three more swaps (the hold buffer on ``desc2_valid`` from RVT to LVT
 and two OAI21x1 cells) and ended at +4.94 ps with hold at FF unchanged at
-+3.09 ps. That result was not signed off, and it leaves the input path
-below the 14.3 ps that the flat check adds, so the stage also needs a
-margin on paths from input ports before the next run.
++3.09 ps. The next commit also takes paths from input ports to 20 ps,
+for the 14.3 ps that the flat check adds. On the same database that stage
+made the same six swaps, since the swap of the hold buffer took the input
+paths from -2.23 to +30.16 ps, and it left hold at FF on paths from input
+ports at 8.19 ps:
+
+.. code-block:: text
+
+   eco_setup: hold5587 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L, setup -2.23 to -1.03 ps (from inputs -2.23 to 30.16 ps), hold FF 3.09 ps
+   eco_setup: _18853_ OAI21x1_ASAP7_75t_R to OAI21x1_ASAP7_75t_L, setup -0.64 to 4.94 ps (from inputs 30.16 to 30.16 ps), hold FF 3.09 ps
+
+Neither scratch database was finished, flat-timed or signed off.
 
 Not run or not checked
 ----------------------
 
 * The floorplan check of the top, as above.
-* The ECO result of commit 7921833 was not finished or signed off.
+* The scratch results of the setup ECO stage were not finished, flat-timed
+  or signed off.
 * The event macros' clock skew was read, not mended.
 * A ``make grade`` run of the same commit ran beside M2 in its own clone,
   at the lowest scheduling priority once M2 reached its top. Its lane's

@@ -127,10 +127,12 @@ from `$FLOW_HOME`.
 - The 900 MHz design is not signed off at the present scripts. In run M2
   the top's setup ECO stage stopped at -2.23 ps on an input path, because
   it found no cell on a path that starts at a port (mended in commit
-  7921833; on M2's database the stage then reaches +4.94 ps, not signed
-  off). Flat timing measures input budgets from a mean clock arrival that
-  takes in the lanes' registers, 14.3 ps later than the top's own in M2, so
-  the stage needs a margin on input paths as well.
+  7921833). Flat timing measures input budgets from a mean clock arrival
+  that takes in the lanes' registers, 14.3 ps later than the top's own in
+  M2, so the stage now also takes paths from input ports to 20 ps. Run in
+  a scratch folder on M2's database, the stage made six swaps and ended at
+  +4.94 ps, with paths from input ports at +30.16 ps and their hold at FF at
+  8.19 ps; that database was not finished, flat-timed or signed off.
 - The event macros' clock gates hang on a net near the root of the top's
   tree, whose arrival fell by 57 ps in the clock tree stage's repairs after
   the gates were placed on it. In M2 `u_evt_ram0` was clocked 108.6 ps
