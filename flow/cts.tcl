@@ -40,8 +40,12 @@ if {[string trim $setup_report] ne ""} {
 
 # Clock wires are estimated on M5 rather than at the platform's 51 ohm/um.
 # The tree's leaf wires, which are most of its length, run on M4 and M5 at
-# about 20 ohm/um, and its trunks on M6 and M7 are lower still.
-set_wire_rc -clock -layer M5
+# about 20 ohm/um, and its trunks on M6 and M7 are lower still. The 1 GHz
+# grade's top estimates them on M7 (CTS_CLOCK_LAYER). On its routed top of
+# run G6, M7 came within 20 ps of the extracted arrivals at every group of
+# registers in the east region, where M5 was 28 to 68 ps late.
+set clock_layer [expr {[info exists ::env(CTS_CLOCK_LAYER)] ? $::env(CTS_CLOCK_LAYER) : "M5"}]
+set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 
 # Clock buffers
@@ -523,6 +527,104 @@ if {$step eq "tree"} {
     puts [format "clock tree: %s clocked at %.1f ps, registers at %.1f ps" $pin \
       [expr {[get_property [get_pins $pin] arrival_max_rise] + $insertion}] $register_mean]
   }
+
+  # Padding of early gated branches (1 GHz grade)
+  # The tree builder balances the gated branches against the free-running
+  # registers with its own estimate of their long wires. On the grade's
+  # routed top of run G6, the event staging behind its gates was clocked
+  # 60 ps before the merge counts that feed it. Each register gate whose
+  # registers come more than 8 ps before the free-running registers of
+  # their region gets buffers in front of its clock pin, placed at the
+  # gate, for as long as each brings the two closer. The added wires are
+  # short, so their delay holds after routing.
+  if {[info exists ::env(CTS_GATE_PADDING)]} {
+    estimate_parasitics -placement
+    proc region_of {x} {
+      if {![info exists ::column_middle]} {
+        return core
+      }
+      return [expr {$x < $::column_middle ? "west" : "east"}]
+    }
+    if {[info exists column_left]} {
+      set ::column_middle [expr {($column_left + $column_right) / 2}]
+    }
+    set region_pins {}
+    foreach net $leaf_nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [dict exists $register_pins [$iterm getName]]} {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend region_pins [region_of $x] [$iterm getName]
+        }
+      }
+    }
+    set region_mean {}
+    dict for {region pins} $region_pins {
+      dict set region_mean $region [mean_arrival $pins]
+      puts [format "clock tree: %d free-running registers in the %s region at %.1f ps" \
+        [llength $pins] $region [dict get $region_mean $region]]
+    }
+
+    # Register gates on the ungated tree, with the registers behind each
+    set gate_registers {}
+    foreach net $tree_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![string match ICG* [[$inst getMaster] getName]]} continue
+        set pins {}
+        set below [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $below]} {
+          set gated [lindex $below 0]
+          set below [lrange $below 1 end]
+          foreach load [$gated getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            if {[[[$load getInst] getMaster] getName] in [concat $clock_buffers $clock_root]} {
+              lappend below [[[$load getInst] findITerm Y] getNet]
+            } elseif {[dict exists $register_pins [$load getName]]} {
+              lappend pins [$load getName]
+            }
+          }
+        }
+        if {[llength $pins]} {
+          dict set gate_registers [$inst getName] $pins
+        }
+      }
+    }
+
+    set pad_cell [lindex $clock_buffers 0]
+    set pad_count 0
+    dict for {gate pins} $gate_registers {
+      set clock_iterm [$block findITerm $gate/CLK]
+      lassign [$clock_iterm getAvgXY] found x y
+      set target [dict get $region_mean [region_of $x]]
+      set gap [expr {$target - [mean_arrival $pins]}]
+      set stages 0
+      while {$gap > 8.0 && $stages < 6} {
+        set location [lmap value [row_beside $x $y] {ord::dbu_to_microns $value}]
+        set input_net [$clock_iterm getNet]
+        insert_buffer -net [$input_net getName] -load_pins [get_pins $gate/CLK] -buffer_cell $pad_cell \
+          -location $location -buffer_name gate_pad_$pad_count -net_name gate_pad_net_$pad_count
+        set pad [[[$clock_iterm getNet] getFirstOutput] getInst]
+        incr pad_count
+        estimate_parasitics -placement
+        set new_gap [expr {$target - [mean_arrival $pins]}]
+        if {abs($new_gap) >= abs($gap)} {
+          set pad_net [$clock_iterm getNet]
+          disconnect_pin [get_nets [$pad_net getName]] [get_pins $gate/CLK]
+          disconnect_pin [get_nets [$input_net getName]] [get_pins [$pad getName]/A]
+          delete_instance [get_cells [$pad getName]]
+          delete_net [get_nets [$pad_net getName]]
+          connect_pin [get_nets [$input_net getName]] [get_pins $gate/CLK]
+          estimate_parasitics -placement
+          break
+        }
+        set gap $new_gap
+        incr stages
+      }
+      puts [format "clock tree: gate %s, %d pad buffers, registers %.1f ps before their region" \
+        $gate $stages [expr {$target - [mean_arrival $pins]}]]
+    }
+  }
+
   estimate_parasitics -placement
   repair_clock_nets
 

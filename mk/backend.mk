@@ -49,14 +49,17 @@ lane-finish: lane-eco
 	  SDC=$(LANE_SDC) $(LANE_BELOW) QT_QPA_PLATFORM=offscreen)
 
 # tla_top
+# TOP_CTS_VARS carries the clock tree settings that only the 1 GHz grade
+# sets (mk/grade.mk).
+TOP_CTS_VARS ?=
 
 top-cts: top-place
 	$(call stage,$@-tree,$(TOP_DIR),flow/cts.tcl,$(TOP_DIR)/5_cts_tree.odb,\
 	  $(KIT) $(CELL_LIST) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(TOP_DIR)/4_place.odb,\
-	  CTS_STEP=tree SDC=$(TOP_SDC) $(TOP_BELOW))
+	  CTS_STEP=tree SDC=$(TOP_SDC) $(TOP_BELOW) $(TOP_CTS_VARS))
 	$(call stage,$@,$(TOP_DIR),flow/cts.tcl,$(TOP_DIR)/5_cts.odb $(TOP_DIR)/reports/cts_summary.txt,\
 	  $(KIT) $(CELL_LIST) $(TOP_SDC_FILES) $(TOP_BELOW_FILES) $(TOP_DIR)/5_cts_tree.odb,\
-	  CTS_STEP=repair SDC=$(TOP_SDC) $(TOP_BELOW))
+	  CTS_STEP=repair SDC=$(TOP_SDC) $(TOP_BELOW) $(TOP_CTS_VARS))
 
 top-global-route: top-cts
 	$(call stage,$@,$(TOP_DIR),flow/route.tcl,$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/reports/grt_summary.txt \

@@ -52,11 +52,14 @@ $(GRADE_TOP_DIR)/1_synth.v: $(GRADE_SRC)/patched flow/synth.tcl flow/kit.tcl $(B
 # only 17 ps between its port budgets and would bind every repair. The lane's
 # views are written from the SDC with scan left free, so that they carry the
 # scan arcs that the top's shift mode needs. Placement also repairs setup,
-# which the 900 MHz grade left to the clock tree stage.
+# which the 900 MHz grade left to the clock tree stage. The top's clock
+# tree estimates its wires on M7 and pads the gated branches that come
+# early (flow/cts.tcl, run G6).
 GRADE_VARS = LANE_DIR=$(GRADE_LANE_DIR) TOP_DIR=$(GRADE_TOP_DIR) \
 	LANE_SDC=constraints/tla_lane_1000.func.sdc LANE_FUNC_SDC=constraints/tla_lane_1000.func.sdc \
 	TOP_SDC=constraints/tla_top_1000.func.sdc TOP_FUNC_SDC=constraints/tla_top_1000.func.sdc \
-	ABSTRACT_SDC=constraints/tla_lane_1000.flow.sdc PLACE_REPAIR=setup
+	ABSTRACT_SDC=constraints/tla_lane_1000.flow.sdc PLACE_REPAIR=setup \
+	TOP_CTS_VARS='CTS_CLOCK_LAYER=M7 CTS_GATE_PADDING=1'
 
 GRADE_STAGES := lane-floorplan lane-pdn lane-global-place lane-place lane-cts lane-global-route lane-route \
 	lane-eco lane-finish lane-abstract top-floorplan top-pdn top-global-place top-place top-cts \

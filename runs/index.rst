@@ -440,3 +440,36 @@ A dash means that the stage was not reached.
      - 0
      - 4483
      - :doc:`m2_signoff_run`
+   * - G6
+     - 2026-12-26
+     - tla_lane_1000
+     - finish (the sign-off refused ``--release --record``)
+     - +7.58
+     - 0
+     - +6.94 (FF)
+     - 0
+     - 0
+     - 2720
+     - :doc:`g6_top_1000_clock`
+   * - G6
+     - 2026-12-26
+     - tla_top_1000
+     - first ECO round (stopped in the shift round)
+     - -57.96
+     - -435.99
+     - +0.09 (FF)
+     - 0
+     - 0
+     - 4997
+     - :doc:`g6_top_1000_clock`
+   * - G7
+     - 2026-12-26
+     - tla_top_1000
+     - detailed route (trial E on G6's placement)
+     - -65.03
+     - -681.24
+     - -11.63 (FF)
+     - 0
+     - 0
+     - 4932
+     - :doc:`g6_top_1000_clock`

@@ -140,13 +140,17 @@ from `$FLOW_HOME`.
   paths missed by up to 35.42 ps after routing, as in M1 (-0.17 ps); in G4
   the same counts missed into the event staging.
 - Release 1.2 is not signed off. Its lane gave SIGNOFF PASS at 1.000 ns in
-  run G5 (+34.0 ps), before the late-SYN repair. A `make grade` run of the
-  repaired RTL was started beside M2 and stopped by hand during the top's
-  shift round to free memory; its lane's sign-off had refused
-  `--release --record`, and its top read -57.84 ps of functional setup
-  after the detailed route (+1.19 ps at global route), on paths not yet
-  read. `tla_top_1000` was built whole only on the 1.1 RTL (run G4, -7.11
-  ps on one merge to staging path).
+  run G5 (+34.0 ps), before the late-SYN repair. Run G6, a `make grade` of
+  the repaired RTL, was stopped by hand during the top's shift round to
+  free memory. Its lane's sign-off had refused `--release --record`, and
+  its top missed setup by 57.96 ps after the first ECO round, on the
+  record merge's counts into the event staging. The tree builder had padded
+  the free-running registers to match gated branches whose long wires it
+  estimated too slow, so the staging was clocked about 60 ps early once
+  routed. The grade's top now estimates clock wires on M7 and pads early
+  gated branches at their gates (run G6's record, trials G7); this has not
+  yet been through a whole grade run. `tla_top_1000` was built whole only on
+  the 1.1 RTL (run G4, -7.11 ps on one merge to staging path).
 - In the grade's ingress, a mutant that drops `port_valid` from the skid slot
   gate enable survives, because writing the free slot without a descriptor
   changes nothing that is read. The term only saves clock power (run G2).
