@@ -16,17 +16,20 @@ Port behavior, formats and registers are given in the interface
 specification (Interface of the tunnel loss analyzer), and the sizes below
 are derived in the plan (Design of the tunnel loss analyzer).
 
-The present RTL was built in one ``make signoff`` run (M2). The lane is
-signed off there, and the top misses setup by 2.34 ps on one input path,
-so the design is not signed off yet (``signoff/pending``). The README's
-table under Targets and results holds the measured figures.
+The present RTL was built in one ``make signoff`` run (M3), in which both
+levels meet every target and the project's own checks pass. The top's
+sign-off in that run failed only on a pending row left from run M2, and it
+passed when run again on M3's databases after the row was taken out, so a
+whole run from a clean checkout that gives ``SIGNOFF PASS`` at both levels
+is still due. The README's table under Targets and results holds the
+measured figures.
 
 Outline and pins
 ----------------
 
 The die is a 1.5:1 rectangle with its long edges west and east, 198.72 x
-298.08 um (runs M1 and M2).
-The lanes (132.192 x 66.960 um each, runs M1 and M2) stand in one column in R0 with
+298.08 um (runs M1 to M3).
+The lanes (132.192 x 66.960 um each, runs M1 to M3) stand in one column in R0 with
 ``u_lane0`` in the south, between a dispatch region in the west and an event
 region in the east.
 The plan's section Floorplan gives the arithmetic and a sketch.
@@ -258,7 +261,7 @@ The 3% static drop limit is split into 0.75% for the lane (5.3 mV) and
 2.25% for the top (15.8 mV), because the drops of the two levels add along
 the supply path and each level measures only its part.
 The lane read 0.26% on VDD and 0.25% on VSS, and the top 0.90% and 0.85%
-(run M2).
+(run M3).
 Both are estimates, as the next section explains.
 
 Hand-off views
@@ -309,7 +312,7 @@ Timing through the macros, every power figure and both IR figures are
 therefore estimates.
 Sign-off models each fakeregfile_128x64 at 1.5 mW and each fakeram_256x64 at
 2.0 mW, and the workload drew 31.5 mW per lane and 141.3 mW for the top
-(run M2).
+(run M3).
 
 Restricted cells
 ----------------
@@ -419,7 +422,7 @@ The README lists the known weaknesses under Known weaknesses, and
 ``signoff/pending`` holds every open sign-off item with its figures.
 These matter for integration:
 
-* Hold at FF has +3.09 ps at the top and flat (run M2), on a scan path.
+* Hold at FF has +3.09 ps at the top and flat (run M3), on a scan path.
   The SI paths of the top are short by design and were mended by delay
   cells in the last ECO round.
 * Flat timing reads the port budgets from a mean clock arrival that takes in
@@ -428,6 +431,8 @@ These matter for integration:
   input-port paths on ``clk`` to 12 ps of hold for that reason. In run M2
   it was 14.3 ps later, and the input path ``desc2_valid`` to
   ``head_request[8]`` read -16.57 ps flat against -2.34 ps at the top.
+  The setup ECO stage now takes input-port paths to 20 ps, and in run M3
+  they had +30.16 ps at the top and the flat check passed at +4.94 ps.
 * The static IR analysis reads each lane as one node tied to all its pin
   pieces, which is optimistic for the lanes. The drop inside a lane is
   covered by the lane's own sign-off.

@@ -1126,11 +1126,10 @@ taller die.
    east region = 198.882 - 42.768 - 131.76 = 24.35 um
 
 That die is 59,337 um2, inside the goal of 59,830 um2.
-With the present RTL (run M2) the lane synthesizes to 15,221 cells, and the
+With the present RTL (run M3) the lane synthesizes to 15,221 cells, and the
 same scripts give it a die of 132.192 x 66.960 um (8,851.6 um2) and the top
 a die of 198.72 x 298.08 um (59,234 um2), with channels of 6.48 um between
-the lanes and 8.64 um south, as the floorplan check of run M1 reports (M2
-stopped before that check).
+the lanes and 8.64 um south, as the floorplan check of run M3 reports.
 The shape of the lane is free, and the die ratio sets it (1.96:1 for the
 lane of T4, 1.96:1 for the rebuilt one).
 A larger lane after synthesis grows the die in both directions at the same

@@ -48,6 +48,19 @@ Flow figures
 Both routes left no marker and global routing no overflow. Hold buffers
 came to 2.2% of the lane's cell area and 3.7% of the top's.
 
+The lane's sign-off was run afterwards on G6's database, without flags
+(``signoff run signoff/tla_lane_1000.toml -j 4``, 15:11 to 15:28). Every
+check passed except the comparison with the record of G5:
+
+.. code-block:: text
+
+   fail setup_slack_ns: 0.007581, recorded as 0.033998 (within 0.02)
+   SIGNOFF FAIL tla_lane_1000 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +7.58 ps at SS, hold +6.94 ps at FF, 34.1 mW in the
+workload, 15,221 cells after synthesis. The lane of the present RTL needs
+a recording run of its own before a release run.
+
 The top's five worst paths after the detailed route start at the record
 merge's counts and end at the event staging (``g_stage[0]`` to
 ``g_stage[3]``), -30.8 to -57.8 ps. The worst:
@@ -178,5 +191,5 @@ next step: the head valid flags can be registered from the next count,
 which takes the count decode, part of the five gates (212 ps) between the
 count flop and the select's buffer, out of the cycle without moving any
 port cycle, as a patch of the grade with its own review row. Not done in these runs: the top's ECO rounds after trial E,
-its sign-off, flat timing and the grade's own checks, and the lane's
-sign-off on the present RTL.
+its sign-off, flat timing and the grade's own checks, and a recording
+sign-off of the lane.

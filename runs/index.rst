@@ -473,3 +473,25 @@ A dash means that the stage was not reached.
      - 0
      - 4932
      - :doc:`g6_top_1000_clock`
+   * - M3
+     - 2026-12-26
+     - tla_lane
+     - sign-off (SIGNOFF PASS), one make signoff run
+     - +46.72
+     - 0
+     - +7.25 (FF)
+     - 0
+     - 0
+     - 2683
+     - :doc:`m3_signoff_run`
+   * - M3
+     - 2026-12-26
+     - tla_top
+     - sign-off (FAIL on a pending row alone; SIGNOFF PASS when run again on the same databases without it)
+     - +4.94
+     - 0
+     - +3.09 (FF)
+     - 0
+     - 0
+     - 4483
+     - :doc:`m3_signoff_run`

@@ -56,7 +56,7 @@ tla_top,hold_slack_ns,0.003093
 tla_top,max_delays_ns,11.111
 tla_top,period_ns,1.111
 tla_top,power_mw,141.291
-tla_top,setup_slack_ns,-0.002338
+tla_top,setup_slack_ns,0.004939
 tla_top,synth_cells,22009
 tla_top,timed_endpoints,29259
 tla_top,wire_length_um,314503

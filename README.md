@@ -11,20 +11,20 @@ own clock. It is built RTL to GDS on ASAP7 with a restricted cell list at
 A second speed grade at 1 GHz, `tla_top_1000` with four `tla_lane_1000`, is
 being built for release 1.2 (see Releases).
 
-![tla_top, final layout of run M2](runs/img/tla_top_layout.png)
+![tla_top, final layout of run M3](runs/img/tla_top_layout.png)
 
-The final `tla_top` of run M2 (drawn by `make picture`): the four lanes (green)
+The final `tla_top` of run M3 (drawn by `make picture`): the four lanes (green)
 in one column, the ingress units (cyan) and crossbars (magenta) in the west
 dispatch region, and the record merge (dark green), the event buffer (red) and
 its two macros (yellow) in the east region.
 
 ## Targets and results
 
-| target | limit | measured at 900 MHz (run M2, not signed off) | 1 GHz grade (run; G3 and G4 on the 1.1 RTL, G5 before the late-SYN repair) |
+| target | limit | measured at 900 MHz (run M3) | 1 GHz grade (run; G3 and G4 on the 1.1 RTL, G5 before the late-SYN repair, G6 on the present RTL) |
 |---|---|---|---|
-| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup slack at sign-off: lane +46.7 ps; top **-2.34 ps** on one input path (`desc2_valid` to `head_request[8]`), see Known weaknesses | 1.000 ns: lane +34.0 ps at sign-off (G5); top -7.11 ps in the flow, not signed off (G4) |
+| clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup slack at sign-off: lane +46.7 ps; top +4.94 ps (a merge count to the write data of `u_evt_ram0`) | 1.000 ns: lane +34.0 ps at sign-off (G5), +7.58 ps with every check but the record passing (G6); top -7.11 ps in the flow (G4), -57.96 ps after the first ECO round (G6, stopped), not signed off |
 | hold at FF (and SS, TT) | 0 ps | lane +7.25 ps at FF, +31.0 ps at SS, +17.3 ps at TT; top +3.09 ps at FF, +28.4 ps at SS, +12.6 ps at TT; shift met at sign-off | lane +5.87 ps at FF, +35.8 ps at SS (G5) |
-| flat timing across the hierarchy | 0 ps | setup **-16.57 ps** at SS on the same input path; hold +28.44 ps at SS and +3.09 ps at FF | not run yet |
+| flat timing across the hierarchy | 0 ps | setup +4.94 ps at SS; hold +28.44 ps at SS and +3.09 ps at FF | not run yet |
 | scan shift at 100 MHz | 10 ns | setup in shift: lane +6.90 ns, top +4.31 ns; the scan shift simulation passes the lane (4 chains, 3,841 flops) and the top (21 chains, 22,162 flops) | lane setup +6.93 ns (G5) |
 | clock slew at TT | 60 ps | lane 31.6 ps; top 54.2 ps | lane 32.7 ps (G5) |
 | descriptor rate per lane | 1000 permille | 1000 in the workload, where the four links address four different lanes in every cycle, at `SKID_DEPTH` 1 to 4 (bench `workload`, `make skid-sweep`); with a uniformly random lane about 655 per link, the head-of-line limit for four inputs, cited and not measured | 1000 at `SKID_DEPTH` 1 to 4 on the grade's RTL (G2) |
@@ -32,7 +32,7 @@ its two macros (yellow) in the east region.
 | top outline | 1.5:1 | 198.72 x 298.08 um (1.500) | the 900 MHz outline (G2) |
 | die area (goal) | lane 8,880 um2, top 59,830 um2 | lane 8,851.6 um2; top 59,234 um2 | lane 8,851.6 um2 (G5) |
 | partition utilization | 56% at the floorplan | 56% at the floorplan, 59% after repair and routing | 56% at the floorplan, 59% after routing (G5) |
-| top channels | 10 um | 6.48 um between lanes, 8.64 um south (`make check-floorplan-top`, run M1; not reached in M2, same floorplan scripts) | the 900 MHz floorplan (G2) |
+| top channels | 10 um | 6.48 um between lanes, 8.64 um south (`make check-floorplan-top`) | the 900 MHz floorplan (G2) |
 | routing layers | lane M6, top M7, power M8 and M9 | lane within M6; top within M7 (sign-off routing check) | lane within M6 (G5) |
 | static IR drop (estimate, macro abstracts) | 0.75% lane, 2.25% top | lane 0.26%; top 0.90% (worse rail of each) | lane 0.34% (G5) |
 | power in the workload (estimate) | none | lane 31.5 mW; top 141.3 mW | lane 34.1 mW (G5) |
@@ -42,13 +42,18 @@ its two macros (yellow) in the east region.
 | DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | lane: pass (G5) |
 | cells | lane 40,000, top 32,000 | lane 16,459 after routing; top 25,248 of its own after routing (own budget check) | lane 16,672 after routing (G5); top 27,315 after routing (G4) |
 
-Run M2 is one `make signoff` run of commit 6d7ca77 from a fresh clone
-(record [runs/m2_signoff_run.rst](runs/m2_signoff_run.rst)), and the
-figures are read from its sign-off reports and our own checks. The lane
-gives SIGNOFF PASS. The top gives SIGNOFF FAIL on setup alone, and flat
-timing fails at SS, so the design is not signed off; both misses stand in
-`signoff/pending`. Run M1 signed off both levels of the RTL before the
-late-SYN repair, stage by stage
+Run M3 is one `make signoff` run of commit d5f6775 from a fresh clone
+(record [runs/m3_signoff_run.rst](runs/m3_signoff_run.rst)), and the
+figures are read from its sign-off reports and our own checks. Both
+levels meet every target there and every own check passes. The lane gives
+SIGNOFF PASS. The top's sign-off failed only because `signoff/pending`
+still held run M2's setup row, under which nothing failed any more. With
+the row taken out (commit 9823ed5), `make signoff` run again in the same
+folder redid only the clock tree stages, which wrote M3's databases byte
+for byte, and gave SIGNOFF PASS at both levels. The design is therefore
+signed off on M3's databases; a whole run from a clean checkout that passes
+at once is still to be made. Run M1 signed off both levels of
+the RTL before the late-SYN repair, stage by stage
 ([runs/m1_repaired_build.rst](runs/m1_repaired_build.rst)). The figures of releases 1.0 and 1.1 stand in their records
 (runs L8, T7, B2 and B4). Power and IR figures rest on the SRAM abstracts and
 are estimates. The macros have typical-only timing views. The run records are
@@ -60,14 +65,16 @@ listed in [runs/index.rst](runs/index.rst).
 |---|---|---|---|
 | 1.0 | 6d4e62c | B2 (`make release`, 3 h 45 min, SIGNOFF PASS at both levels) | tla_lane and tla_top signed off on the restricted list |
 | 1.1 | 8793ff4 | B4 (`make release`, 4 h 12 min, SIGNOFF PASS of tla_lane, tla_top and tla_top_stall) | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
-| 1.1.1 | not released | none yet; M2 (`make signoff` at 6d7ca77) fails the top's setup by 2.34 ps | repairs of 1.1: no transfer at the first edge of a reset, the acknowledgement read only with ACK, and a SYN that starts its flow again, also in a late GTP-U packet; the stall counters are in `rtl/` and both levels are built again from synthesis |
-| 1.2 | not released | none yet | the 1 GHz grade (`tla_lane_1000`, `tla_top_1000`); the lane gave SIGNOFF PASS in G5, before the late-SYN repair, and the top has not been built on the repaired RTL |
+| 1.1.1 | not released | none yet; M3 (`make signoff` at d5f6775) meets every target, and its sign-off passes at both levels once M2's pending row is out | repairs of 1.1: no transfer at the first edge of a reset, the acknowledgement read only with ACK, and a SYN that starts its flow again, also in a late GTP-U packet; the stall counters are in `rtl/` and both levels are built again from synthesis |
+| 1.2 | not released | none yet | the 1 GHz grade (`tla_lane_1000`, `tla_top_1000`); the lane gave SIGNOFF PASS in G5, before the late-SYN repair, and passes every check but the record on the present RTL (G6); the top misses setup on the present RTL (G6) |
 
 A release is identified by its commit, because the annotated tags `1.0` and
 `1.1` live in the working repository and may not travel with a copy. Each
 release run built every level as one target from an empty `build/`, with
-nothing open under the release bars. `signoff/pending` holds the two
-misses of run M2, so 1.1.1 has no release run and no tag yet.
+nothing open under the release bars. `signoff/pending` is empty since run
+M3, and `runs/signoff.csv` holds M3's figures. The release run of 1.1.1,
+`make release` from an empty `build/`, has not been made yet; it would also
+be the first whole run at these scripts to pass at once.
 
 The RTL and bench hold the 1.1 stall counters and the repairs
 (`doc/design_review.rst`, rows C11 and H1 to H3). The 1.1 ECO, which added the
@@ -124,33 +131,34 @@ from `$FLOW_HOME`.
 
 ## Known weaknesses
 
-- The 900 MHz design is not signed off at the present scripts. In run M2
-  the top's setup ECO stage stopped at -2.23 ps on an input path, because
-  it found no cell on a path that starts at a port (mended in commit
-  7921833). Flat timing measures input budgets from a mean clock arrival
-  that takes in the lanes' registers, 14.3 ps later than the top's own in
-  M2, so the stage now also takes paths from input ports to 20 ps. Run in
-  a scratch folder on M2's database, the stage made six swaps and ended at
-  +4.94 ps, with paths from input ports at +30.16 ps and their hold at FF at
-  8.19 ps; that database was not finished, flat-timed or signed off.
+- The 900 MHz design is signed off on run M3's databases, by a second
+  `make signoff` in M3's folder that changed none of them, after M3's own
+  top sign-off had failed on a pending row that was left in place. No whole run
+  from a clean checkout at these scripts has yet passed at once.
 - The event macros' clock gates hang on a net near the root of the top's
   tree, whose arrival fell by 57 ps in the clock tree stage's repairs after
   the gates were placed on it. In M2 `u_evt_ram0` was clocked 108.6 ps
   before the record merge's count flops, and the merge to macro write data
   paths missed by up to 35.42 ps after routing, as in M1 (-0.17 ps); in G4
-  the same counts missed into the event staging.
+  the same counts missed into the event staging. These paths are still the
+  top's worst in M3 (+4.94 ps at sign-off, after the ECO rounds).
 - Release 1.2 is not signed off. Its lane gave SIGNOFF PASS at 1.000 ns in
   run G5 (+34.0 ps), before the late-SYN repair. Run G6, a `make grade` of
   the repaired RTL, was stopped by hand during the top's shift round to
-  free memory. Its lane's sign-off had refused `--release --record`, and
-  its top missed setup by 57.96 ps after the first ECO round, on the
-  record merge's counts into the event staging. The tree builder had padded
-  the free-running registers to match gated branches whose long wires it
-  estimated too slow, so the staging was clocked about 60 ps early once
-  routed. The grade's top now estimates clock wires on M7 and pads early
-  gated branches at their gates (run G6's record, trials G7); this has not
-  yet been through a whole grade run. `tla_top_1000` was built whole only on
-  the 1.1 RTL (run G4, -7.11 ps on one merge to staging path).
+  free memory. Its lane's sign-off had refused `--release --record`; run
+  afterwards without flags on G6's database, it passed every check but the
+  comparison with G5's record (+7.58 ps). The top missed setup by 57.96 ps
+  after the first ECO round, on the record merge's counts into the event
+  staging. The tree builder had padded the free-running registers to match
+  gated branches whose long wires it estimated too slow, so the staging was
+  clocked about 60 ps early once routed. The grade's top now estimates clock
+  wires on M7 and pads early gated branches at their gates. In trial E of
+  run G7 that took 34 ps off the worst path's skew after the detailed route,
+  but the path still missed by 65.03 ps, since its data path (about 900 ps,
+  most of it the merge's select and the wire from lane 3's skid to the
+  staging) came out 42 ps slower (record `runs/g6_top_1000_clock.rst`).
+  A change to the merge is the next step. `tla_top_1000` was built whole
+  only on the 1.1 RTL (run G4, -7.11 ps on one merge to staging path).
 - In the grade's ingress, a mutant that drops `port_valid` from the skid slot
   gate enable survives, because writing the free slot without a descriptor
   changes nothing that is read. The term only saves clock power (run G2).
