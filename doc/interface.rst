@@ -489,7 +489,7 @@ It is also defined when every allocation in the lane between the two came
 from one link, or when those of different links were separated by idle
 periods as described under Readout.
 
-A false match is still possible in two ways.
+A false match is still possible in three ways.
 A bearer that sees 256 gaps while one of its flows is idle holds that flow's
 epoch again.
 A bearer allocated anew under a flow that outlived it draws the flow's epoch
@@ -499,7 +499,11 @@ Small numbers do not collide, because for g up to 8 this needs k = 256 - 3g
 modulo 256, which is at least 232 allocations.
 Over widely spread numbers of gaps and allocations about one reallocation in
 256 still matches.
-Either way, the next hole of that flow is reported as radio or core loss.
+In both cases the next hole of that flow is reported as radio or core loss.
+The third is a flow that a SYN in a late GTP-U packet started again.
+It holds its bearer's epoch again after 128 gaps, so if the SYN moved its
+``next_seq`` back, its next forward segment is reported as radio or core
+loss.
 
 Events
 ~~~~~~

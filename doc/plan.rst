@@ -373,9 +373,8 @@ a second time as a hole.
 Only the equality of the two epochs matters, never their values, since the
 counter's value at an allocation depends on the order in which the crossbar
 grants the links.
-A false match is still possible after 256 gaps of one bearer while one of its
-flows is idle, or in about one of 256 reallocations of a bearer under a flow
-that outlived it.
+A false match is still possible in the three ways listed under Epochs in the
+interface document.
 
 When ``gtp_s`` is set and ``gtp_seq`` is behind, the TCP rules are skipped,
 because the reordered packet would otherwise look like an after-tap
