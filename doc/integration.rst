@@ -16,13 +16,10 @@ Port behavior, formats and registers are given in the interface
 specification (Interface of the tunnel loss analyzer), and the sizes below
 are derived in the plan (Design of the tunnel loss analyzer).
 
-The present RTL was built in one ``make signoff`` run (M3), in which both
-levels meet every target and the project's own checks pass. The top's
-sign-off in that run failed only on a pending row left from run M2, and it
-passed when run again on M3's databases after the row was taken out, so a
-whole run from a clean checkout that gives ``SIGNOFF PASS`` at both levels
-is still due. The README's table under Targets and results holds the
-measured figures.
+Both levels are signed off in release run B5 of 1.1.1, one
+``make release`` from a clean checkout, in which both give ``SIGNOFF PASS``
+and the project's own checks pass. The README's table under Targets and
+results holds the measured figures.
 
 Outline and pins
 ----------------

@@ -495,3 +495,25 @@ A dash means that the stage was not reached.
      - 0
      - 4483
      - :doc:`m3_signoff_run`
+   * - B5
+     - 2026-12-26
+     - tla_lane
+     - sign-off (SIGNOFF PASS), release run of 1.1.1
+     - +46.72
+     - 0
+     - +7.25 (FF)
+     - 0
+     - 0
+     - 2683
+     - :doc:`b5_release_build`
+   * - B5
+     - 2026-12-26
+     - tla_top
+     - sign-off (SIGNOFF PASS), release run of 1.1.1
+     - +4.94
+     - 0
+     - +3.09 (FF)
+     - 0
+     - 0
+     - 4483
+     - :doc:`b5_release_build`

@@ -11,16 +11,16 @@ own clock. It is built RTL to GDS on ASAP7 with a restricted cell list at
 A second speed grade at 1 GHz, `tla_top_1000` with four `tla_lane_1000`, is
 being built for release 1.2 (see Releases).
 
-![tla_top, final layout of run M3](runs/img/tla_top_layout.png)
+![tla_top, final layout of release run B5](runs/img/tla_top_layout.png)
 
-The final `tla_top` of run M3 (drawn by `make picture`): the four lanes (green)
+The final `tla_top` of release run B5 (drawn by `make picture`): the four lanes (green)
 in one column, the ingress units (cyan) and crossbars (magenta) in the west
 dispatch region, and the record merge (dark green), the event buffer (red) and
 its two macros (yellow) in the east region.
 
 ## Targets and results
 
-| target | limit | measured at 900 MHz (run M3) | 1 GHz grade (run; G3 and G4 on the 1.1 RTL, G5 before the late-SYN repair, G6 on the present RTL) |
+| target | limit | measured at 900 MHz (release run B5) | 1 GHz grade (run; G3 and G4 on the 1.1 RTL, G5 before the late-SYN repair, G6 on the present RTL) |
 |---|---|---|---|
 | clk at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup slack at sign-off: lane +46.7 ps; top +4.94 ps (a merge count to the write data of `u_evt_ram0`) | 1.000 ns: lane +34.0 ps at sign-off (G5), +7.58 ps with every check but the record passing (G6); top -7.11 ps in the flow (G4), -57.96 ps after the first ECO round (G6, stopped), not signed off |
 | hold at FF (and SS, TT) | 0 ps | lane +7.25 ps at FF, +31.0 ps at SS, +17.3 ps at TT; top +3.09 ps at FF, +28.4 ps at SS, +12.6 ps at TT; shift met at sign-off | lane +5.87 ps at FF, +35.8 ps at SS (G5) |
@@ -42,19 +42,11 @@ its two macros (yellow) in the east region.
 | DRC and LVS | no error beyond a stock block's | lane: pass; top: pass | lane: pass (G5) |
 | cells | lane 40,000, top 32,000 | lane 16,459 after routing; top 25,248 of its own after routing (own budget check) | lane 16,672 after routing (G5); top 27,315 after routing (G4) |
 
-Run M3 is one `make signoff` run of commit d5f6775 from a fresh clone
-(record [runs/m3_signoff_run.rst](runs/m3_signoff_run.rst)), and the
-figures are read from its sign-off reports and our own checks. Both
-levels meet every target there and every own check passes. The lane gives
-SIGNOFF PASS. The top's sign-off failed only because `signoff/pending`
-still held run M2's setup row, under which nothing failed any more. With
-the row taken out (commit 9823ed5), `make signoff` run again in the same
-folder redid only the clock tree stages, which wrote M3's databases byte
-for byte, and gave SIGNOFF PASS at both levels. The design is therefore
-signed off on M3's databases; a whole run from a clean checkout that passes
-at once is still to be made. Run M1 signed off both levels of
-the RTL before the late-SYN repair, stage by stage
-([runs/m1_repaired_build.rst](runs/m1_repaired_build.rst)). The figures of releases 1.0 and 1.1 stand in their records
+Run B5 is the release run of 1.1.1, one `make release` of commit d45b1d7
+from a fresh clone with an empty `build/`
+(record [runs/b5_release_build.rst](runs/b5_release_build.rst)). It gave
+SIGNOFF PASS at both levels, and every own check passed in the same run.
+The figures are read from its sign-off reports and our own checks. The figures of releases 1.0 and 1.1 stand in their records
 (runs L8, T7, B2 and B4). Power and IR figures rest on the SRAM abstracts and
 are estimates. The macros have typical-only timing views. The run records are
 listed in [runs/index.rst](runs/index.rst).
@@ -65,16 +57,13 @@ listed in [runs/index.rst](runs/index.rst).
 |---|---|---|---|
 | 1.0 | 6d4e62c | B2 (`make release`, 3 h 45 min, SIGNOFF PASS at both levels) | tla_lane and tla_top signed off on the restricted list |
 | 1.1 | 8793ff4 | B4 (`make release`, 4 h 12 min, SIGNOFF PASS of tla_lane, tla_top and tla_top_stall) | link stall counters `DESC_STALL0` to `DESC_STALL3` as a functional ECO on the routed 1.0 top (`tla_top_stall`), lanes unchanged |
-| 1.1.1 | not released | none yet; M3 (`make signoff` at d5f6775) meets every target, and its sign-off passes at both levels once M2's pending row is out | repairs of 1.1: no transfer at the first edge of a reset, the acknowledgement read only with ACK, and a SYN that starts its flow again, also in a late GTP-U packet; the stall counters are in `rtl/` and both levels are built again from synthesis |
+| 1.1.1 | d45b1d7 | B5 (`make release`, 4 h 35 min, SIGNOFF PASS at both levels) | repairs of 1.1: no transfer at the first edge of a reset, the acknowledgement read only with ACK, and a SYN that starts its flow again, also in a late GTP-U packet; the stall counters are in `rtl/` and both levels are built again from synthesis |
 | 1.2 | not released | none yet | the 1 GHz grade (`tla_lane_1000`, `tla_top_1000`); the lane gave SIGNOFF PASS in G5, before the late-SYN repair, and passes every check but the record on the present RTL (G6); the top misses setup on the present RTL (G6) |
 
-A release is identified by its commit, because the annotated tags `1.0` and
-`1.1` live in the working repository and may not travel with a copy. Each
+A release is identified by its commit, because the annotated tags `1.0`, `1.1` and
+`1.1.1` live in the working repository and may not travel with a copy. Each
 release run built every level as one target from an empty `build/`, with
-nothing open under the release bars. `signoff/pending` is empty since run
-M3, and `runs/signoff.csv` holds M3's figures. The release run of 1.1.1,
-`make release` from an empty `build/`, has not been made yet; it would also
-be the first whole run at these scripts to pass at once.
+nothing open under the release bars.
 
 The RTL and bench hold the 1.1 stall counters and the repairs
 (`doc/design_review.rst`, rows C11 and H1 to H3). The 1.1 ECO, which added the
@@ -131,17 +120,13 @@ from `$FLOW_HOME`.
 
 ## Known weaknesses
 
-- The 900 MHz design is signed off on run M3's databases, by a second
-  `make signoff` in M3's folder that changed none of them, after M3's own
-  top sign-off had failed on a pending row that was left in place. No whole run
-  from a clean checkout at these scripts has yet passed at once.
 - The event macros' clock gates hang on a net near the root of the top's
   tree, whose arrival fell by 57 ps in the clock tree stage's repairs after
   the gates were placed on it. In M2 `u_evt_ram0` was clocked 108.6 ps
   before the record merge's count flops, and the merge to macro write data
   paths missed by up to 35.42 ps after routing, as in M1 (-0.17 ps); in G4
   the same counts missed into the event staging. These paths are still the
-  top's worst in M3 (+4.94 ps at sign-off, after the ECO rounds).
+  top's worst in B5 (+4.94 ps at sign-off, after the ECO rounds).
 - Release 1.2 is not signed off. Its lane gave SIGNOFF PASS at 1.000 ns in
   run G5 (+34.0 ps), before the late-SYN repair. Run G6, a `make grade` of
   the repaired RTL, was stopped by hand during the top's shift round to
